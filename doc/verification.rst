@@ -1,0 +1,125 @@
+Verification plan
+=================
+
+The design is checked by two self-checking testbenches that replay vectors written by the reference
+model (``model/``) into ``tests/cases/``. The top-level testbench ``dfse_tb`` drives the ports of
+``dfse`` and the tile testbench ``dfse_tile_tb`` those of one ``dfse_tile``. Both were written from
+the specification and the interface description, not from the RTL. The vector format is described
+with the cases.
+
+A run is selected with ``+case=NAME`` and reads ``tests/cases/NAME/``. ``+period_ns`` sets the
+``clk`` period (0.941176 ns by default), and ``axi_clk`` runs at twice that period with its rising
+edges on the even ``clk`` edges. Line ``t`` of a case holds the inputs sampled at ``clk`` edge
+``t``. The testbench drives it a quarter period after edge ``t − 1`` and reads the outputs a quarter
+period before edge ``t``, so nothing it does shares a time step with a clock edge. A run prints
+``BENCH PASS`` as its last line only when every check passed and at least one valid decision word
+was compared. Otherwise it prints the first ten errors with their edge, expected and received
+values, and ends with ``BENCH FAIL``. A watchdog ends a run 256 cycles after its last line is due.
+
+Runs
+----
+
+The cases come from the model at the chosen overlap. Each top-level run is one folder.
+
+============== ===========================================================================
+Run            What it covers
+============== ===========================================================================
+workload       a sustained stream with every word valid, measured for throughput, and the
+               activity for power
+commit         coefficient commits at several stream positions, and a commit refused while
+               the previous one is busy
+core_reset     a core reset in mid-traffic, with AXI accesses going on, an AXI access in the
+               first cycle after it, and a commit during the reset
+axi_reset      an AXI reset in mid-traffic while the stream goes on, and a request raised
+               before the slave leaves reset
+valid_gaps     gaps in ``smp_valid`` of several lengths, both edges of every gap judged
+full_swing     full-swing 1+D symbols (α = 4.0) with zero noise, where every decision is right
+extremes       saturated samples and extreme coefficients, where the error must not wrap
+ties           samples that make path metrics tie, where the lower state must win
+registers      every register read and written, refused writes and reads, and read and write
+               of one register at the same edge
+============== ===========================================================================
+
+The tile testbench has two runs, ``tile_workload`` (a stream at the tile's ports) and
+``tile_commit`` (coefficient loads at several words). ``scan_en`` and ``scan_in`` are held at 0.
+
+Checks
+------
+
+Every check of the top-level testbench comes from a rule of the interface description. Edges are
+numbered as in its section Stream timing, with ``a`` the first edge at which a core reset is
+sampled, ``r`` the first edge at which ``rst_n`` is sampled high again, and ``b`` and ``R`` the
+same for ``axi_rst_n`` on the even edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Rule (interface description)
+   * - ``dec_valid`` and ``dec_data`` equal the model at every edge the case judges
+     - Stream timing, and the specification's function
+   * - ``dec_valid`` at edge ``r + 8 + m + L`` equals ``smp_valid`` of word ``m``, and is 0 from ``a + 5`` to ``r + 7 + L``
+     - Stream timing; Core reset
+   * - ``dec_data`` is zero whenever ``dec_valid`` is low, at every edge from ``a + 5`` of the first reset on
+     - Stream timing
+   * - ``dec_valid`` is never unknown after the first reset has acted
+     - Core reset
+   * - The handshake comes at the edge the case gives
+     - AXI4-Lite slave; AXI reset
+   * - ``s_axi_awready`` equals ``s_axi_wready``, and a ready is high only under a request
+     - AXI4-Lite slave (raised together for one cycle after the request is sampled)
+   * - ``s_axi_bvalid`` comes at the edge after the write handshake, never without one
+     - AXI4-Lite slave
+   * - ``s_axi_rvalid`` comes only after a read handshake, within 32 cycles
+     - AXI4-Lite slave
+   * - BRESP, RRESP and RDATA equal the model
+     - Registers; Commit; Collisions on one register
+   * - Readies and valids are low from ``b + 3`` to ``R + 2`` (``axi_clk`` edges)
+     - AXI reset
+   * - Readies and valids are never unknown after the first AXI reset has acted
+     - AXI reset
+
+The stream timing checks use no expected file. They take the latency from the overlap
+(``L = 8O/3 + 7``) and refuse a case whose latency or valid bits disagree with them. They therefore
+judge the valid timing of every word, including the edges that a case leaves unjudged, except
+``a + 1`` to ``a + 4`` after each core reset.
+
+The AXI master raises ``s_axi_awvalid`` and ``s_axi_wvalid`` together, or ``s_axi_arvalid``, a
+quarter period after the operation's start edge, holds them until the handshake, and keeps
+``s_axi_bready`` and ``s_axi_rready`` high. A request is held through an AXI reset, as the master
+must. A response still pending when the slave's outputs go quiet is dropped, as the interface allows,
+and printed as a note. A request with no handshake within 64 cycles outside reset, or a response
+missing after 32, is an error, and so is any operation left open at the end of the run.
+
+The tile testbench compares ``dec_data`` with the model at every judged edge. Since ``rst`` is
+registered at the pin, it also checks that ``dec_data`` is zero at every edge whose two previous
+edges sampled ``rst`` high.
+
+Latency and throughput
+----------------------
+
+Latency is measured after every core reset, from the ports alone. The testbench takes the first
+edge ``s ≥ r + 8`` at which a valid word is sampled and the first edge ``f > r`` at which
+``dec_valid`` is sampled high, and records ``f − s``. It must equal ``L`` and stay within the bound
+of 58 cycles, and every run prints the largest as ``FIGURE latency_cycles N``. A valid output word
+before any valid input word is an error, and so is a run in which no latency could be measured.
+
+In the workload run the testbench counts the valid output words and the edges from the first to the
+last of them, both included, and prints ``FIGURE symbols_per_cycle X`` with X the count times 100
+over the edges. A gapless stream gives exactly 100.0.
+
+Not covered
+-----------
+
+* Verilator simulates in two states, so the unknown-value checks act only in the four-state
+  simulator.
+* ``s_axi_bready`` and ``s_axi_rready`` are never low, so response back-pressure is not exercised,
+  and the write address and data always come together.
+* The read data may come at any edge within the timeout, because the interface does not fix it.
+* Outputs at edges ``a + 1`` to ``a + 4`` of a core reset are only checked for the zero rule and
+  for unknown values.
+* The scan ports are held inactive. Scan is covered by the shift simulation.
+* Every run is at the nominal period. The clock ratio is fixed by the design.
+* The tile testbench has no valid signal to follow, so its latency is only checked through the
+  model's words.
