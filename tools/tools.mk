@@ -1,0 +1,44 @@
+# Synthesis, layout, simulation and equivalence tools, with their options
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+TOOL_THREADS ?= 6
+
+# ASAP7 views at the slow corner, LVT first
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,\
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis
+# SLVT counts 30% larger than its twins for its leakage, so it goes only where a path needs it.
+SYNTH_LEAK_PRICE ?= 0.3
+
+# $(call synthesize,TOP,FILES,SDC,OUT,PARAMETERS)
+define synthesize
+	mkdir -p $(4)
+	$(GATESYN) tools/synth.tcl top=$(1) 'files=$(2)' sdc=$(3) out=$(4) 'params=$(5)' \
+	    threads=$(TOOL_THREADS) leak_price=$(SYNTH_LEAK_PRICE) 'libs=$(ASAP7_SLOW_LIBS)' \
+	    'lefs=$(ASAP7_LEFS)' > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+endef
+
+# Layout
+# OpenROAD-flow-scripts runs its steps on the layout tool. The platform's list of barred cells is
+# replaced here, as the platform would overwrite one given in the design's settings: DFFHQx4 has no
+# scan twin, while scan flops and clock gates stay free for sizing.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHLx* DLLx*
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
+    NUM_CORES=$(TOOL_THREADS) 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)'
+
+# $(call layout_script,SCRIPT,LOG): one script in a session of its own
+define layout_script
+	$(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
