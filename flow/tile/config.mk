@@ -1,0 +1,53 @@
+# dfse_tile layout settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = dfse_tile
+export DESIGN_NICKNAME = dfse_tile
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# Libraries and corners
+# LVT is listed first, so clock buffers, ties, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, so the flow's synthesis settings stay
+# empty.
+export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
+export ADDER_MAP_FILE =
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dfse_tile.sdc
+export TILE_SDC = $(SDC_FILE)
+export SCAN_ENABLE_FREE = 1
+
+# Floorplan
+# Die and core come from the scan netlist's cell area at 58% utilization, about 100 x 115 um at an
+# overlap of 18 (outline.py writes them after each synthesis).
+include $(TILE_BUILD)/outline.mk
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,95 @@
+# dfse_tile: synthesis and layout targets, all results under build/tile
+
+PROJECT_ROOT := $(abspath .)
+TILE_BUILD ?= $(PROJECT_ROOT)/build/tile
+TILE_OVERLAP ?= 18
+TILE_RTL ?= $(sort $(wildcard rtl/*.sv))
+TILE_SDC := constraints/dfse_tile.sdc
+TILE_SYNTH := $(TILE_BUILD)/synth_o$(TILE_OVERLAP)
+TILE_NETLIST := $(TILE_SYNTH)/dfse_tile.v
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dfse_tile/base
+TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
+    WORK_HOME=$(TILE_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) \
+    TILE_NETLIST=$(TILE_NETLIST)
+
+.PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-cts tile-route tile-final FORCE
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
+# content and not on a mere touch.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+tile-synth: $(TILE_SYNTH)/counts.json
+
+$(TILE_SYNTH).sha: FORCE
+	$(call content_stamp,OVERLAP=$(TILE_OVERLAP),$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
+
+$(TILE_NETLIST): $(TILE_SYNTH).sha
+	$(call synthesize,dfse_tile,$(TILE_RTL),$(TILE_SDC),$(TILE_SYNTH),OVERLAP=$(TILE_OVERLAP))
+
+$(TILE_SYNTH)/counts.json: $(TILE_NETLIST) scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py $< $(addprefix --lib ,$(ASAP7_SLOW_LIBS)) --json $@
+
+tile-synth-overlaps:
+	$(MAKE) --no-print-directory TILE_OVERLAP=12 tile-synth
+	$(MAKE) --no-print-directory TILE_OVERLAP=18 tile-synth
+
+# Floorplan
+$(TILE_BUILD)/outline.mk: $(TILE_SYNTH)/counts.json flow/tile/outline.py
+	$(PYTHON) flow/tile/outline.py $< --output $@
+
+TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_BUILD)/outline.mk flow/tile/config.mk \
+    flow/scripts/scan_replace.tcl flow/scripts/scan_common.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl \
+    flow/scripts/rc.tcl
+
+$(TILE_BUILD)/floorplan.sha: FORCE $(TILE_BUILD)/outline.mk
+	$(call content_stamp,floorplan,$(TILE_FLOORPLAN_INPUTS))
+
+$(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sha
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW) do-1_synth do-floorplan
+	touch $@
+
+tile-floorplan: $(TILE_BUILD)/floorplan.done
+
+# Placement
+TILE_PLACE_INPUTS = $(TILE_BUILD)/floorplan.sha flow/tile/config.mk flow/scripts/scan_stitch.tcl \
+    flow/scripts/report_place.tcl
+
+$(TILE_BUILD)/place.sha: FORCE $(TILE_BUILD)/floorplan.sha
+	$(call content_stamp,place,$(TILE_PLACE_INPUTS))
+
+$(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sha $(TILE_BUILD)/floorplan.done
+	$(TILE_FLOW) do-place
+	mkdir -p $(TILE_BUILD)/reports
+	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_DEF=$(TILE_BUILD)/dfse_tile_placed.def \
+	TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_BUILD)/reports TILE_LIBS='$(ASAP7_SLOW_LIBS)' \
+	PLATFORM_DIR=$(ASAP7_DIR) \
+	$(call layout_script,flow/scripts/report_place.tcl,$(TILE_BUILD)/reports/place.log)
+	touch $@
+
+tile-place: $(TILE_BUILD)/place.done
+
+# Clock tree, routing and final views
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/place.done flow/scripts/cts_post.tcl
+	$(TILE_FLOW) do-cts
+	touch $@
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/cts.done
+	$(TILE_FLOW) do-route
+	touch $@
+
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
+	$(TILE_FLOW) do-finish
+	touch $@
+
+tile-cts: $(TILE_BUILD)/cts.done
+tile-route: $(TILE_BUILD)/route.done
+tile-final: $(TILE_BUILD)/final.done
