@@ -22,12 +22,17 @@ ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # SLVT counts 30% larger than its twins for its leakage, so it goes only where a path needs it.
 SYNTH_LEAK_PRICE ?= 0.3
 
+# Hardened blocks enter as their Liberty cell and LEF, listed after the kit's views. A module of the
+# RTL with a cell's name is then that cell, not synthesized again.
+SYNTH_MACRO_LIBS ?=
+SYNTH_MACRO_LEFS ?=
+
 # $(call synthesize,TOP,FILES,SDC,OUT,PARAMETERS)
 define synthesize
 	mkdir -p $(4)
 	$(GATESYN) tools/synth.tcl top=$(1) 'files=$(2)' sdc=$(3) out=$(4) 'params=$(5)' \
-	    threads=$(TOOL_THREADS) leak_price=$(SYNTH_LEAK_PRICE) 'libs=$(ASAP7_SLOW_LIBS)' \
-	    'lefs=$(ASAP7_LEFS)' > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	    threads=$(TOOL_THREADS) leak_price=$(SYNTH_LEAK_PRICE) 'libs=$(ASAP7_SLOW_LIBS) $(SYNTH_MACRO_LIBS)' \
+	    'lefs=$(ASAP7_LEFS) $(SYNTH_MACRO_LEFS)' > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 endef
 
 # Layout
