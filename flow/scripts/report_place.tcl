@@ -1,4 +1,4 @@
-# Placed tile: slow-corner timing, utilization and the DEF for early sign-off
+# Placed tile: slow-corner timing, utilization, and the DEF and netlist for early sign-off and equivalence
 
 foreach library $::env(TILE_LIBS) { read_liberty $library }
 read_db $::env(TILE_DB)
@@ -16,3 +16,4 @@ report_design_area > $reports/place_area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 write_def $::env(TILE_DEF)
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(TILE_VERILOG)

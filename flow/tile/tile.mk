@@ -12,7 +12,8 @@ TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
     WORK_HOME=$(TILE_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) \
     TILE_NETLIST=$(TILE_NETLIST)
 
-.PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-cts tile-route tile-final FORCE
+.PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-eqcheck \
+    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-route tile-final FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
@@ -70,12 +71,27 @@ $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.sha $(TILE_BUILD)/floorplan.done
 	$(TILE_FLOW) do-place
 	mkdir -p $(TILE_BUILD)/reports
 	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_DEF=$(TILE_BUILD)/dfse_tile_placed.def \
+	TILE_VERILOG=$(TILE_BUILD)/dfse_tile_placed.v \
 	TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_BUILD)/reports TILE_LIBS='$(ASAP7_SLOW_LIBS)' \
 	PLATFORM_DIR=$(ASAP7_DIR) \
 	$(call layout_script,flow/scripts/report_place.tcl,$(TILE_BUILD)/reports/place.log)
 	touch $@
 
 tile-place: $(TILE_BUILD)/place.done
+
+# Floorplan and scan targets of the placed tile
+tile-check-floorplan: $(TILE_BUILD)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/dfse_tile_placed.def \
+	    --settings flow/tile/config.mk --settings $(TILE_BUILD)/outline.mk
+
+# Equivalence with the RTL, of the synthesized and of the placed, stitched netlist
+tile-eqcheck: tile-eqcheck-synth tile-eqcheck-place
+
+tile-eqcheck-synth: $(TILE_NETLIST)
+	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/synth)
+
+tile-eqcheck-place: $(TILE_BUILD)/place.done
+	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/place)
 
 # Clock tree, routing and final views
 $(TILE_BUILD)/cts.done: $(TILE_BUILD)/place.done flow/scripts/cts_post.tcl
