@@ -74,6 +74,8 @@ def main():
         vt = VT_SUFFIX.get(master.rsplit("_", 1)[1], "other")
         by_vt[vt] += number
         cell_area = areas.get(master)
+        if cell_area is None and group == "physical":
+            cell_area = 0.0
         if cell_area is None:
             sys.exit(f"no area for {master}")
         area += number * cell_area
