@@ -36,9 +36,11 @@ $(TILE_NETLIST): $(TILE_SYNTH).sha
 $(TILE_SYNTH)/counts.json: $(TILE_NETLIST) scripts/cell_counts.py
 	$(PYTHON) scripts/cell_counts.py $< $(addprefix --lib ,$(ASAP7_SLOW_LIBS)) --json $@
 
+TILE_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
 tile-synth-overlaps:
-	$(MAKE) --no-print-directory TILE_OVERLAP=12 tile-synth
-	$(MAKE) --no-print-directory TILE_OVERLAP=18 tile-synth
+	$(MAKE) --no-print-directory -f $(TILE_TOP_MAKEFILE) TILE_OVERLAP=12 tile-synth
+	$(MAKE) --no-print-directory -f $(TILE_TOP_MAKEFILE) TILE_OVERLAP=18 tile-synth
 
 # Floorplan
 $(TILE_BUILD)/outline.mk: $(TILE_SYNTH)/counts.json flow/tile/outline.py
