@@ -1,0 +1,62 @@
+# dfse layout settings, by stage
+
+TOP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD ?= $(TOP_HOME)/build/top
+
+export DESIGN_NAME = dfse
+export DESIGN_NICKNAME = dfse
+export PLATFORM = asap7
+
+# Tile views
+# The tile's own flow writes these; until it does, the top reads an abstract made from the plan's size.
+export TILE_LEF ?= $(TOP_BUILD)/abstract/dfse_tile.lef
+export TILE_LIB ?= $(TOP_BUILD)/abstract/dfse_tile.lib
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SDC_FILE = $(TOP_HOME)/constraints/dfse.sdc
+export SCAN_ENABLE_FREE = 1
+
+# Outline
+# Two rows of eight tiles either side of the spine. Tile origins sit on a 0.432 um grid, which is a
+# multiple of the placement site and of the M3 and M5 track pitches, so the tiles' pins stay on track.
+export TOP_GRID = 0.432
+export TOP_CHANNEL = 6.048
+export TOP_CENTRE_CHANNEL = 11.664
+export TOP_EDGE_X = 3.024
+export TOP_EDGE_Y = 2.16
+export TOP_SPINE_HEIGHT = 49.95
+export TOP_TILE_HALO = 1.08
+export MACRO_PLACE_HALO = $(TOP_TILE_HALO) $(TOP_TILE_HALO)
+# The core stands back from the die edge so that the spine's M5 and M6 straps stop short of the pins.
+export TOP_CORE_MARGIN = 1.08
+export DIE_AREA := $(shell tclsh $(TOP_HOME)/flow/top/outline.tcl $(TILE_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_HOME)/flow/top/outline.tcl $(TILE_LEF) core)
+
+# Floorplan
+export FOOTPRINT_TCL = $(TOP_HOME)/flow/top/floorplan.tcl
+export TAPCELL_TCL = $(TOP_HOME)/flow/top/tapcell.tcl
+export PDN_TCL = $(TOP_HOME)/flow/top/pdn.tcl
+# Pins are placed with the floorplan and again after the first global placement. The database keeps
+# the constraints of pins.tcl for the second time.
+export TOP_PIN_LAYERS_H = M4 M6
+export TOP_PIN_LAYERS_V = M3 M5
+export TOP_PIN_SPACING = -min_distance 1 -min_distance_in_tracks
+export IO_PLACER_H = $(TOP_PIN_LAYERS_H)
+export IO_PLACER_V = $(TOP_PIN_LAYERS_V)
+export PLACE_PINS_ARGS = $(TOP_PIN_SPACING)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/top/regions.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export TOP_PORT_REGION_DEPTH = 20
+export TOP_SAMPLE_REGISTERS = u_sample_port.*
+export TOP_DECISION_REGISTERS = u_decision_port.*
