@@ -1,0 +1,64 @@
+# dfse: synthesis and layout targets of the top, all results under build/top
+
+PROJECT_ROOT := $(abspath .)
+TOP_BUILD ?= $(PROJECT_ROOT)/build/top
+TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
+TOP_SDC := constraints/dfse.sdc
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_NETLIST := $(TOP_SYNTH)/dfse.v
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/dfse/base
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_THREADS ?= 4
+
+# Tile views
+# The tile's own flow writes these. Until it does, TILE_LEF and TILE_LIB name an abstract of the
+# planned tile.
+TILE_LEF ?= $(TOP_BUILD)/abstract/dfse_tile.lef
+TILE_LIB ?= $(TOP_BUILD)/abstract/dfse_tile.lib
+
+TOP_FLOW = $(LAYOUT_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+    WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+
+.PHONY: top-synth top-floorplan top-place
+
+# Synthesis
+# The tile is a black box with its Liberty timing, so the netlist holds the spine alone.
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): TOOL_THREADS = $(TOP_THREADS)
+$(TOP_NETLIST): SYNTH_MACRO_LIBS = $(TILE_LIB)
+$(TOP_NETLIST): SYNTH_MACRO_LEFS = $(TILE_LEF)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(TILE_LEF) tools/synth.tcl tools/tools.mk
+	$(call synthesize,dfse,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),)
+
+# Floorplan: tiles, pins, spine rows, taps and the power grid
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) flow/top/config.mk \
+    flow/top/outline.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl \
+    flow/top/tapcell.tcl flow/top/pdn.tcl
+
+$(TOP_BUILD)/floorplan.done: $(TOP_FLOORPLAN_INPUTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	touch $@
+
+top-floorplan: $(TOP_BUILD)/floorplan.done
+
+# Placement, its slow-corner timing and pictures
+$(TOP_BUILD)/place.done: TOOL_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done flow/top/regions.tcl flow/top/report_place.tcl \
+    flow/top/image.tcl
+	$(TOP_FLOW) do-place
+	mkdir -p $(TOP_REPORTS)
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(TOP_REPORTS) \
+	TOP_LIBS='$(ASAP7_SLOW_LIBS) $(TILE_LIB)' TOP_DEF=$(TOP_BUILD)/dfse_placed.def \
+	TOP_VERILOG=$(TOP_BUILD)/dfse_placed.v PLATFORM_DIR=$(ASAP7_DIR) \
+	$(call layout_script,flow/top/report_place.tcl,$(TOP_REPORTS)/place.log)
+	TOP_IMAGE_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_BUILD)/dfse_placed.def \
+	TOP_IMAGE=$(TOP_BUILD)/dfse_placed.png TOP_IMAGE_SMALL=$(TOP_BUILD)/dfse_placed_small.png \
+	TOP_IMAGE_WEST=$(TOP_BUILD)/dfse_placed_west.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/top/image.tcl > $(TOP_REPORTS)/image.log 2>&1
+	touch $@
+
+top-place: $(TOP_BUILD)/place.done
