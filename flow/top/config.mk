@@ -17,6 +17,7 @@ export ADDITIONAL_LIBS = $(TILE_LIB)
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+export LAYER_PARASITICS_FILE = $(TOP_HOME)/flow/top/rc.tcl
 export SDC_FILE = $(TOP_HOME)/constraints/dfse.sdc
 export SCAN_ENABLE_FREE = 1
 

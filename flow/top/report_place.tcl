@@ -3,7 +3,7 @@
 foreach library $::env(TOP_LIBS) { read_liberty $library }
 read_db $::env(TOP_DB)
 read_sdc $::env(TOP_SDC)
-source [file join [file dirname [info script]] .. scripts rc.tcl]
+source [file join [file dirname [info script]] rc.tcl]
 estimate_parasitics -placement
 
 set reports $::env(TOP_REPORTS)

@@ -34,7 +34,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(TILE_LEF) tools/synth.tcl to
 # Floorplan: tiles, pins, spine rows, taps and the power grid
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) flow/top/config.mk \
     flow/top/outline.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl \
-    flow/top/tapcell.tcl flow/top/pdn.tcl
+    flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/rc.tcl flow/scripts/rc.tcl
 
 $(TOP_BUILD)/floorplan.done: $(TOP_FLOORPLAN_INPUTS)
 	mkdir -p $(TOP_RESULTS)
