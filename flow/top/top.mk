@@ -19,7 +19,7 @@ TILE_LIB ?= $(TOP_BUILD)/abstract/dfse_tile.lib
 TOP_FLOW = $(LAYOUT_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
     WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-check-floorplan
 
 # Synthesis
 # The tile is a black box with its Liberty timing, so the netlist holds the spine alone.
@@ -62,3 +62,8 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done flow/top/regions.tcl flow/t
 	touch $@
 
 top-place: $(TOP_BUILD)/place.done
+
+# Floorplan targets of the placed top
+top-check-floorplan: $(TOP_BUILD)/place.done
+	$(PYTHON) scripts/check_top_floorplan.py $(TOP_BUILD)/dfse_placed.def --tile-lef $(TILE_LEF) \
+	    --settings flow/top/config.mk
