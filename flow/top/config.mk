@@ -61,3 +61,5 @@ export DONT_BUFFER_PORTS = 1
 export TOP_PORT_REGION_DEPTH = 20
 export TOP_SAMPLE_REGISTERS = u_sample_port.*
 export TOP_DECISION_REGISTERS = u_decision_port.*
+export TOP_CENTRE_REGION_WIDTH = 40
+export TOP_CENTRE_REGISTERS = u_mid_spine.* u_collect.*
