@@ -1,0 +1,72 @@
+// Window buffer of one engine
+//
+// The first two samples of a window go from the tile's input register straight into the branch
+// metrics, so the buffer holds samples 2 to W-1. The part of the window that lies in the engine's
+// first word is written in the start cycle and the rest, if any, in the next cycle, each part through
+// its own clock gate. Entry c holds the sample that the branch metric precompute reads in step cycle c.
+
+module dfse_window_buffer
+  import dfse_tile_pkg::*;
+#(
+  parameter int OVERLAP = 18,
+  parameter int POSITION = 0
+) (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         write_first,
+  input  logic         write_second,
+  input  logic [599:0] sample_word,
+  input  logic [5:0]   read_index,
+  output logic [5:0]   sample
+);
+
+  localparam int W = window_length(OVERLAP);
+  localparam int REST = WORD_SAMPLES - POSITION;
+  localparam int FIRST_PART = REST < W ? REST : W;
+
+  logic [5:0] entry [1:W-2];
+
+  // First word
+  logic first_clk;
+
+  dfse_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(write_first),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  for (genvar e = 1; e < FIRST_PART - 1; e++) begin : g_first
+    logic [5:0] stored;
+
+    always_ff @(posedge first_clk)
+      stored <= sample_word[SAMPLE_BITS*(POSITION+e+1) +: SAMPLE_BITS];
+
+    assign entry[e] = stored;
+  end
+
+  // Second word
+  if (FIRST_PART < W) begin : g_second_word
+    logic second_clk;
+
+    dfse_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(write_second),
+      .scan_en(scan_en),
+      .gated_clk(second_clk)
+    );
+
+    for (genvar e = FIRST_PART - 1; e <= W - 2; e++) begin : g_second
+      logic [5:0] stored;
+
+      always_ff @(posedge second_clk)
+        stored <= sample_word[SAMPLE_BITS*(e+1-FIRST_PART) +: SAMPLE_BITS];
+
+      assign entry[e] = stored;
+    end
+  end
+
+  // Read
+  assign sample = entry[read_index];
+
+endmodule
