@@ -55,7 +55,18 @@ module dfse_acs (
     assign chosen[s][3] = less[3][0] && less[3][1] && less[3][2];
     assign choice[s] = {chosen[s][2] | chosen[s][3], chosen[s][1] | chosen[s][3]};
 
-    // Selects by the one-hot decision, so that the loop ends in an AND-OR
+    // Selects by the one-hot decision, so that the loop ends in an AND-OR. The branch metrics of the
+    // start cycle come from the diagonal.
+    logic [3:0] metric_chosen;
+
+    for (genvar p = 0; p < 4; p++) begin : g_metric_select
+      if (p == s) begin : g_diagonal
+        assign metric_chosen[p] = chosen[s][p] | first;
+      end else begin : g_other
+        assign metric_chosen[p] = chosen[s][p] & ~first;
+      end
+    end
+
     always_comb begin
       least[s] = '0;
       next_history[s] = '0;
@@ -67,7 +78,7 @@ module dfse_acs (
         next_history[s] = next_history[s] | ({2{chosen[s][p]}} & decision[p]);
         next_isi[s] = next_isi[s] | ({11{chosen[s][p]}} & isi_candidate[p]);
         for (int a = 0; a < 4; a++)
-          next_branch[s][a] = next_branch[s][a] | ({6{first ? s == p : chosen[s][p]}} & candidate[s][p][a]);
+          next_branch[s][a] = next_branch[s][a] | ({6{metric_chosen[p]}} & candidate[s][p][a]);
       end
     end
   end

@@ -21,6 +21,7 @@ module dfse_branch_metrics
   input  logic [5:0]   cycle,
   input  logic         first,
   input  logic [7:0]   start_alpha,
+  input  logic [7:0]   alpha,
   input  coef_set_t    coefficients,
   input  logic [599:0] sample_word,
   input  logic [5:0]   buffered_sample,
@@ -81,18 +82,24 @@ module dfse_branch_metrics
   always_ff @(posedge constant_clk)
     constant_sum <= constant_base + {{2{constant_addend[9]}}, constant_addend};
 
+  // Sample of the step after next, read from the buffer a cycle ahead of its use
+  logic [5:0] ahead_sample;
+
+  always_ff @(posedge clk)
+    ahead_sample <= first ? sample_word[SAMPLE_BITS*(POSITION+2) +: SAMPLE_BITS] : buffered_sample;
+
   // State terms of the next step
   logic [5:0] next_sample;
-  logic [7:0] alpha;
+  logic [7:0] step_alpha;
   logic [11:0] alpha_one;
   logic [11:0] alpha_two;
   logic [11:0] base;
   logic [11:0] state_term [4];
 
-  assign next_sample = first ? sample_word[SAMPLE_BITS*(POSITION+1) +: SAMPLE_BITS] : buffered_sample;
-  assign alpha = first ? start_alpha : coefficients.alpha;
-  assign alpha_one = {{4{alpha[7]}}, alpha};
-  assign alpha_two = {{3{alpha[7]}}, alpha, 1'b0};
+  assign next_sample = first ? sample_word[SAMPLE_BITS*(POSITION+1) +: SAMPLE_BITS] : ahead_sample;
+  assign step_alpha = first ? start_alpha : alpha;
+  assign alpha_one = {{4{step_alpha[7]}}, step_alpha};
+  assign alpha_two = {{3{step_alpha[7]}}, step_alpha, 1'b0};
   assign base = {{4{next_sample[5]}}, next_sample, 2'b00} + (post_cursor_3 ? constant_sum : '0) + 12'd48;
 
   always_ff @(posedge clk) begin

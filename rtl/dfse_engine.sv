@@ -47,13 +47,24 @@ module dfse_engine
       result_load <= cycle == 6'(W);
   end
 
-  // Coefficient bank of the window, chosen in the start cycle
+  // Coefficients of the window
+  // The bank is chosen in the start cycle. alpha, which the state terms need in every cycle, is
+  // kept apart from the bank's select.
+  logic start_clk;
   logic bank_select;
+  logic [7:0] alpha;
   coef_set_t coefficients;
 
-  always_ff @(posedge clk) begin
-    if (start)
-      bank_select <= start_bank;
+  dfse_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    bank_select <= start_bank;
+    alpha <= start_alpha;
   end
 
   assign coefficients = bank[bank_select];
@@ -91,6 +102,7 @@ module dfse_engine
     .cycle(cycle),
     .first(start),
     .start_alpha(start_alpha),
+    .alpha(alpha),
     .coefficients(coefficients),
     .sample_word(sample_word),
     .buffered_sample(buffered_sample),

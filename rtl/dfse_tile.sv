@@ -101,7 +101,8 @@ module dfse_tile
 
   // Coefficient banks
   // A marker writes its set into the bank that is not the newest. The set a window starting now
-  // uses is the marker's own when one is in the register, else the newest bank's.
+  // uses is the marker's own when one is in the register, else the newest bank's. Engines start
+  // only out of reset, so the start set need not wait for the reset.
   logic load;
   logic newest;
   coef_set_t incoming;
@@ -146,8 +147,8 @@ module dfse_tile
   logic start_bank;
   logic [7:0] start_alpha;
 
-  assign start_bank = load ? !newest : newest;
-  assign start_alpha = load ? coef_word[7:0] : bank[newest].alpha;
+  assign start_bank = marker ? !newest : newest;
+  assign start_alpha = marker ? coef_word[7:0] : bank[newest].alpha;
 
   // Engines
   logic [2*K-1:0] result [ENGINES];

@@ -1,9 +1,9 @@
 // Window buffer of one engine
 //
-// The first two samples of a window go from the tile's input register straight into the branch
-// metrics, so the buffer holds samples 2 to W-1. The part of the window that lies in the engine's
+// The first three samples of a window go from the tile's input register straight into the branch
+// metrics, so the buffer holds samples 3 to W-1. The part of the window that lies in the engine's
 // first word is written in the start cycle and the rest, if any, in the next cycle, each part through
-// its own clock gate. Entry c holds the sample that the branch metric precompute reads in step cycle c.
+// its own clock gate. Entry c holds sample c + 2, which the branch metrics read in step cycle c.
 
 module dfse_window_buffer
   import dfse_tile_pkg::*;
@@ -24,7 +24,7 @@ module dfse_window_buffer
   localparam int REST = WORD_SAMPLES - POSITION;
   localparam int FIRST_PART = REST < W ? REST : W;
 
-  logic [5:0] entry [1:W-2];
+  logic [5:0] entry [1:W-3];
 
   // First word
   logic first_clk;
@@ -36,11 +36,11 @@ module dfse_window_buffer
     .gated_clk(first_clk)
   );
 
-  for (genvar e = 1; e < FIRST_PART - 1; e++) begin : g_first
+  for (genvar e = 1; e < FIRST_PART - 2; e++) begin : g_first
     logic [5:0] stored;
 
     always_ff @(posedge first_clk)
-      stored <= sample_word[SAMPLE_BITS*(POSITION+e+1) +: SAMPLE_BITS];
+      stored <= sample_word[SAMPLE_BITS*(POSITION+e+2) +: SAMPLE_BITS];
 
     assign entry[e] = stored;
   end
@@ -56,11 +56,11 @@ module dfse_window_buffer
       .gated_clk(second_clk)
     );
 
-    for (genvar e = FIRST_PART - 1; e <= W - 2; e++) begin : g_second
+    for (genvar e = FIRST_PART - 2; e <= W - 3; e++) begin : g_second
       logic [5:0] stored;
 
       always_ff @(posedge second_clk)
-        stored <= sample_word[SAMPLE_BITS*(e+1-FIRST_PART) +: SAMPLE_BITS];
+        stored <= sample_word[SAMPLE_BITS*(e+2-FIRST_PART) +: SAMPLE_BITS];
 
       assign entry[e] = stored;
     end
