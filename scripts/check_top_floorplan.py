@@ -91,8 +91,7 @@ def check_spine_cells(design, sizes, tiles, band, report):
             continue
         width, height = sizes.get(master, (0.0, 0.0))
         area += width * height
-        y = location[1] / units
-        if y < south or y + height > north:
+        if location[1] < round(south * units) or location[1] + round(height * units) > round(north * units):
             outside.append(name)
     report.item(not outside, "cells in the spine", f"{len(design['components']) - TILES - len(outside)} inside"
                 + (f", outside: {outside[:4]}" if outside else ""))
