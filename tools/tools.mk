@@ -7,14 +7,18 @@ EQCHECK ?= eqcheck
 PYTHON ?= python3
 TOOL_THREADS ?= 6
 
-# ASAP7 views at the slow corner, LVT first
+# ASAP7 views of one corner, LVT first
+# $(call asap7_libs,CORNER) with CORNER one of SS, TT, FF
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
-ASAP7_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,\
-    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+asap7_libs = $(foreach vt,LVT RVT SLVT,\
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+ASAP7_SLOW_LIBS = $(call asap7_libs,SS)
+ASAP7_TYPICAL_LIBS = $(call asap7_libs,TT)
+ASAP7_FAST_LIBS = $(call asap7_libs,FF)
 ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -42,6 +46,11 @@ endef
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHLx* DLLx*
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
     NUM_CORES=$(TOOL_THREADS) 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)'
+
+# Clock tree
+# The tree builder spends skew on setup unless -max_skew bounds it, and the port registers must stay
+# within 30 ps of the mean arrival. These flags replace the flow's CTS_BUF_LIST and the rest.
+TILE_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 20
 
 # $(call layout_script,SCRIPT,LOG): one script in a session of its own
 define layout_script
