@@ -81,13 +81,13 @@ module dfse_tile
   end
 
   // Input register
-  // It takes the words at and after a strobe and the word at which the next strobe is due. Until
-  // the first strobe after a reset it takes every word, since that strobe cannot be foreseen.
+  // It takes the words at and after a strobe and the word at which the next strobe is due. In reset
+  // and until the first strobe after it, it takes every word, since that strobe cannot be foreseen.
   logic sample_enable;
   logic sample_clk;
   logic [599:0] sample_word;
 
-  assign sample_enable = !running || started[0] || (phase >= 6'd1 && phase <= 6'(Q)) || phase == 6'(P - 1);
+  assign sample_enable = reset || !running || started[0] || (phase >= 6'd1 && phase <= 6'(Q)) || phase == 6'(P - 1);
 
   dfse_clock_gate u_sample_gate (
     .clk(clk),
