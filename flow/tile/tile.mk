@@ -2,7 +2,7 @@
 
 PROJECT_ROOT := $(abspath .)
 TILE_BUILD ?= $(PROJECT_ROOT)/build/tile
-TILE_OVERLAP ?= 18
+TILE_OVERLAP ?= 12
 TILE_RTL ?= $(sort $(wildcard rtl/*.sv))
 TILE_SDC := constraints/dfse_tile.sdc
 TILE_SYNTH := $(TILE_BUILD)/synth_o$(TILE_OVERLAP)
@@ -13,7 +13,7 @@ TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
     TILE_NETLIST=$(TILE_NETLIST)
 
 .PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-eqcheck \
-    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-route tile-final FORCE
+    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
@@ -95,19 +95,75 @@ tile-eqcheck-synth: $(TILE_NETLIST)
 tile-eqcheck-place: $(TILE_BUILD)/place.done
 	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/place)
 
-# Clock tree, routing and final views
-$(TILE_BUILD)/cts.done: $(TILE_BUILD)/place.done flow/scripts/cts_post.tcl
-	$(TILE_FLOW) do-cts
-	touch $@
+# Stage reports
+# $(call tile_reports,DATABASE,PARASITICS,STAGE): timing at SS and FF in both modes and the clock
+# tree at both corners, each in a session of its own with one corner loaded
+TILE_SHIFT_SDC := constraints/dfse_tile_shift.sdc
+TILE_REPORTS := $(TILE_BUILD)/reports
+define tile_reports
+	mkdir -p $(TILE_REPORTS)
+	for corner in SS FF; do \
+	    for mode in func shift; do \
+	        sdc=$(TILE_SDC); [ $$mode = shift ] && sdc=$(TILE_SHIFT_SDC); \
+	        export TILE_DB=$(1) TILE_SDC=$$sdc TILE_CORNER=$$corner TILE_MODE=$$mode TILE_PARASITICS=$(2) \
+	            TILE_REPORT=$(TILE_REPORTS)/$(3)_$${mode}_$${corner} TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' \
+	            TILE_LIBS_FF='$(ASAP7_FAST_LIBS)' PLATFORM_DIR=$(ASAP7_DIR); \
+	        $(call layout_script,flow/scripts/report_timing.tcl,$(TILE_REPORTS)/$(3)_$${mode}_$${corner}.log); \
+	    done; \
+	    export TILE_DB=$(1) TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner \
+	        TILE_REPORT=$(TILE_REPORTS)/$(3)_clock_$${corner}.txt; \
+	    $(call layout_script,flow/scripts/report_clock.tcl,$(TILE_REPORTS)/$(3)_clock_$${corner}.log); \
+	done
+	cat $(TILE_REPORTS)/$(3)_*_[SF][SF].txt | grep SUMMARY
+endef
 
-$(TILE_BUILD)/route.done: $(TILE_BUILD)/cts.done
-	$(TILE_FLOW) do-route
-	touch $@
+# Clock tree
+# The tree, port budgets read again against it, timing and hold repair at both corners
+TILE_CTS_INPUTS = $(TILE_BUILD)/place.sha flow/tile/config.mk flow/scripts/cts_post.tcl flow/scripts/rc.tcl \
+    flow/scripts/report_timing.tcl flow/scripts/report_clock.tcl
 
-$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
-	$(TILE_FLOW) do-finish
+$(TILE_BUILD)/cts.sha: FORCE $(TILE_BUILD)/place.sha
+	$(call content_stamp,cts $(TILE_CTS_ARGS),$(TILE_CTS_INPUTS))
+
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/cts.sha $(TILE_BUILD)/place.done
+	$(TILE_FLOW) 'CTS_ARGS=$(TILE_CTS_ARGS)' do-cts
+	$(call tile_reports,$(TILE_RESULTS)/4_cts.odb,placement,cts)
 	touch $@
 
 tile-cts: $(TILE_BUILD)/cts.done
+
+# Global route
+# Congestion is judged here, before the detailed router starts: any overflow stops the build.
+TILE_GRT_INPUTS = $(TILE_BUILD)/cts.sha flow/tile/config.mk
+
+$(TILE_BUILD)/grt.sha: FORCE $(TILE_BUILD)/cts.sha
+	$(call content_stamp,grt,$(TILE_GRT_INPUTS))
+
+$(TILE_BUILD)/grt.done: $(TILE_BUILD)/grt.sha $(TILE_BUILD)/cts.done
+	$(TILE_FLOW) do-5_1_grt
+	$(call tile_reports,$(TILE_RESULTS)/5_1_grt.odb,global_routing,grt)
+	$(PYTHON) scripts/check_congestion.py $(TILE_BUILD)/orfs/logs/asap7/dfse_tile/base/5_1_grt.log
+	touch $@
+
+tile-grt: $(TILE_BUILD)/grt.done
+
+# Detailed route and fill cells
+TILE_ROUTE_INPUTS = $(TILE_BUILD)/grt.sha flow/tile/config.mk
+
+$(TILE_BUILD)/route.sha: FORCE $(TILE_BUILD)/grt.sha
+	$(call content_stamp,route,$(TILE_ROUTE_INPUTS))
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/route.sha $(TILE_BUILD)/grt.done
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tile_reports,$(TILE_RESULTS)/5_route.odb,extraction,route)
+	touch $@
+
 tile-route: $(TILE_BUILD)/route.done
+
+# Final database, DEF and netlist, GDS
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
+	$(TILE_FLOW) do-finish do-gds
+	touch $@
+
 tile-final: $(TILE_BUILD)/final.done
+
