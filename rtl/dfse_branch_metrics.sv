@@ -1,14 +1,10 @@
 // Branch metrics of the next trellis step, formed one step ahead of the add-compare-select
 //
-// For each new state s and each candidate predecessor p we form the error in quarter LSBs, modulo
-// 4096, as e(s,p) + 48 = A(s) - h2 L(p) - 2 R(p), and from it the four saturated metrics
-// |e - 16 L(a)| / 4 of the branches out of s. A(s) = 4y - alpha L(s) + C + 48 holds the sample and the
-// state term and is registered a cycle ahead, and R(p) is the post-cursor sum of the survivor that
-// ends in p. R counts symbol numbers x rather than levels, since h L(x) = 2 h x - 3 h, and C sums the
-// 3 h terms. The decision of the current step later keeps sixteen of the 64 metrics.
-//
-// In the start cycle the add-compare-select takes the metrics of the diagonal (p = s), whose errors
-// then come from the input register and the starting set instead.
+// For each new state s and candidate predecessor p we form the error in quarter LSBs, modulo 4096, as
+// e(s,p) + 48 = A(s) - h2 L(p) - 2 R(p), and from it the saturated metrics |e - 16 L(a)| / 4 of the
+// four branches out of s. A(s) = 4y - alpha L(s) + C + 48 is registered a cycle ahead, and R(p) is the
+// post-cursor sum of the survivor that ends in p, over symbol numbers x since h L(x) = 2 h x - 3 h,
+// with C collecting the 3 h terms. The decision of the current step keeps sixteen of the 64 metrics.
 
 module dfse_branch_metrics
   import dfse_tile_pkg::*;

@@ -1,10 +1,9 @@
 // One window engine: window buffer, branch metrics, add-compare-select, survivors and result select
 //
 // A window starts in the cycle in which the word that holds its first sample is in the tile's input
-// register (start high). That cycle forms the branch metrics of step 0, step k runs in cycle k + 1,
-// and the result register takes the decoded window in cycle W + 1. Windows follow each other every W
-// cycles, so the last two cycles of a window overlap the first two of the next. The step counter
-// counts the cycles since the start and rests at W + 2 when no window runs.
+// register. That cycle forms the branch metrics of step 0, step k runs in cycle k + 1 and the result
+// register takes the window in cycle W + 1, so the last two cycles of a window overlap the first two
+// of the next. The step counter counts the cycles since the start and rests at W + 2 between windows.
 
 module dfse_engine
   import dfse_tile_pkg::*;

@@ -11,10 +11,10 @@ module dfse_survivor
 #(
   parameter int OVERLAP = 18
 ) (
-  input  logic               clk,
-  input  logic               scan_en,
-  input  logic [5:0]         cycle,
-  input  logic [1:0]         decision [4],
+  input  logic                              clk,
+  input  logic                              scan_en,
+  input  logic [5:0]                        cycle,
+  input  logic [1:0]                        decision [4],
   output logic [2*kept_length(OVERLAP)-1:0] path [4]
 );
 

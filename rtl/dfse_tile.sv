@@ -4,8 +4,7 @@
 // register, engine j starts in the cycle in which its first word is there, and the output register
 // takes output word r (r = 1 to Q, counted from the strobe's word) W + 2 cycles after input word r.
 // Coefficient sets go into the idle one of two banks, and a window uses the set of the last marker
-// at or before its first word. Every input is registered at its pin and dec_data leaves from a
-// register.
+// at or before its first word.
 
 module dfse_tile
   import dfse_tile_pkg::*;
@@ -45,8 +44,8 @@ module dfse_tile
   // started[r] is high r cycles after the strobe's word reached the input register. phase counts
   // the cycles of the round from the strobe and wraps at P, where the next strobe is due. A round's
   // output words come out in the next round, so armed tells whether the last round had a strobe.
-  logic [Q:0] started;
-  logic [Q:1] started_late;
+  logic [Q-1:0] started;
+  logic [Q-1:1] started_late;
   logic [5:0] phase;
   logic running;
   logic round_started;
@@ -62,7 +61,7 @@ module dfse_tile
       round_started <= 1'b0;
       armed <= 1'b0;
     end else begin
-      started_late <= started[Q-1:0];
+      started_late <= started[Q-2:0];
       if (started[0])
         phase <= 6'd1;
       else if (phase == 6'(P - 1))
@@ -151,10 +150,27 @@ module dfse_tile
   assign start_alpha = marker ? coef_word[7:0] : bank[newest].alpha;
 
   // Engines
+  // Each engine has a start register of its own, since the start drives the selects of its whole
+  // start cycle. An engine that starts with the strobe's word takes the strobe pin itself, and its
+  // step counter keeps it idle in reset.
   logic [2*K-1:0] result [ENGINES];
 
   for (genvar j = 0; j < ENGINES; j++) begin : g_engine
     localparam int FIRST_WORD = first_symbol(OVERLAP, j) / WORD_SAMPLES;
+
+    logic start;
+
+    if (FIRST_WORD == 0) begin : g_strobe_word
+      always_ff @(posedge clk)
+        start <= smp_start;
+    end else begin : g_later_word
+      always_ff @(posedge clk) begin
+        if (reset)
+          start <= 1'b0;
+        else
+          start <= started[FIRST_WORD-1];
+      end
+    end
 
     dfse_engine #(
       .OVERLAP(OVERLAP),
@@ -163,7 +179,7 @@ module dfse_tile
       .clk(clk),
       .rst(reset),
       .scan_en(scan_en),
-      .start(started[FIRST_WORD]),
+      .start(start),
       .sample_word(sample_word),
       .bank(bank),
       .start_bank(start_bank),
