@@ -52,6 +52,14 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE
 # within 30 ps of the mean arrival. These flags replace the flow's CTS_BUF_LIST and the rest.
 TILE_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 20
 
+# Repair after detailed routing, on extracted wires (route_eco.tcl)
+TILE_ROUTE_ECO = $(abspath tools/route_eco.tcl)
+TILE_ROUTE_ECO_HOLD_MARGIN = 5
+
+# Settings of the tile's layout flow that name the tool's own commands or options
+TILE_LAYOUT_TOOL_SETTINGS = 'CTS_ARGS=$(TILE_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(TILE_ROUTE_ECO) \
+    ROUTE_ECO_HOLD_MARGIN=$(TILE_ROUTE_ECO_HOLD_MARGIN)
+
 # $(call layout_script,SCRIPT,LOG): one script in a session of its own
 define layout_script
 	$(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
