@@ -10,7 +10,13 @@ source [file join [file dirname [info script]] rc.tcl]
 switch $::env(TILE_PARASITICS) {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extraction { extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+    extraction {
+        # Timing sees extracted wires only once they come back through SPEF.
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $::env(TILE_REPORT).spef
+        read_spef $::env(TILE_REPORT).spef
+        file delete $::env(TILE_REPORT).spef
+    }
     default { read_spef $::env(TILE_PARASITICS) }
 }
 
