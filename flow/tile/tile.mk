@@ -10,7 +10,7 @@ TILE_NETLIST := $(TILE_SYNTH)/dfse_tile.v
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dfse_tile/base
 TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
     WORK_HOME=$(TILE_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) \
-    TILE_NETLIST=$(TILE_NETLIST)
+    TILE_NETLIST=$(TILE_NETLIST) $(TILE_LAYOUT_TOOL_SETTINGS)
 
 .PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-eqcheck \
     tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final FORCE
@@ -119,14 +119,13 @@ endef
 
 # Clock tree
 # The tree, port budgets read again against it, timing and hold repair at both corners
-TILE_CTS_INPUTS = $(TILE_BUILD)/place.sha flow/tile/config.mk flow/scripts/cts_post.tcl flow/scripts/rc.tcl \
-    flow/scripts/report_timing.tcl flow/scripts/report_clock.tcl
+TILE_CTS_INPUTS = $(TILE_BUILD)/place.sha flow/tile/config.mk flow/scripts/cts_post.tcl flow/scripts/rc.tcl
 
 $(TILE_BUILD)/cts.sha: FORCE $(TILE_BUILD)/place.sha
 	$(call content_stamp,cts $(TILE_CTS_ARGS),$(TILE_CTS_INPUTS))
 
 $(TILE_BUILD)/cts.done: $(TILE_BUILD)/cts.sha $(TILE_BUILD)/place.done
-	$(TILE_FLOW) 'CTS_ARGS=$(TILE_CTS_ARGS)' do-cts
+	$(TILE_FLOW) do-cts
 	$(call tile_reports,$(TILE_RESULTS)/4_cts.odb,placement,cts)
 	touch $@
 
@@ -147,11 +146,11 @@ $(TILE_BUILD)/grt.done: $(TILE_BUILD)/grt.sha $(TILE_BUILD)/cts.done
 
 tile-grt: $(TILE_BUILD)/grt.done
 
-# Detailed route and fill cells
-TILE_ROUTE_INPUTS = $(TILE_BUILD)/grt.sha flow/tile/config.mk
+# Detailed route, repair on extracted wires and fill cells
+TILE_ROUTE_INPUTS = $(TILE_BUILD)/grt.sha flow/tile/config.mk $(TILE_ROUTE_ECO)
 
 $(TILE_BUILD)/route.sha: FORCE $(TILE_BUILD)/grt.sha
-	$(call content_stamp,route,$(TILE_ROUTE_INPUTS))
+	$(call content_stamp,route $(TILE_ROUTE_ECO_HOLD_MARGIN),$(TILE_ROUTE_INPUTS))
 
 $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.sha $(TILE_BUILD)/grt.done
 	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -161,8 +160,11 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.sha $(TILE_BUILD)/grt.done
 tile-route: $(TILE_BUILD)/route.done
 
 # Final database, DEF and netlist, GDS
-$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
+# The platform's layer map streams pin shapes and labels of every port, which the top's merge and
+# sign-off's trace read; the check holds the GDS to the DEF's pins.
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done scripts/check_gds_pins.py
 	$(TILE_FLOW) do-finish do-gds
+	$(PYTHON) scripts/check_gds_pins.py $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
 	touch $@
 
 tile-final: $(TILE_BUILD)/final.done
