@@ -98,10 +98,10 @@ module dfse_acs (
   logic final_clk;
 
   dfse_clock_gate u_final_gate (
-    .clk(clk),
-    .enable(last),
-    .scan_en(scan_en),
-    .gated_clk(final_clk)
+    .CLK(clk),
+    .ENA(last),
+    .SE(scan_en),
+    .GCLK(final_clk)
   );
 
   always_ff @(posedge final_clk) begin

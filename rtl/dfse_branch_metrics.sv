@@ -59,10 +59,10 @@ module dfse_branch_metrics
   logic [9:0] constant_addend;
 
   dfse_clock_gate u_constant_gate (
-    .clk(clk),
-    .enable(cycle >= 6'd1 && cycle <= 6'd3),
-    .scan_en(scan_en),
-    .gated_clk(constant_clk)
+    .CLK(clk),
+    .ENA(cycle >= 6'd1 && cycle <= 6'd3),
+    .SE(scan_en),
+    .GCLK(constant_clk)
   );
 
   always_comb begin
@@ -111,10 +111,10 @@ module dfse_branch_metrics
   logic [9:0] h2_triple;
 
   dfse_clock_gate u_tap_gate (
-    .clk(clk),
-    .enable(first || cycle == 6'd1),
-    .scan_en(scan_en),
-    .gated_clk(tap_clk)
+    .CLK(clk),
+    .ENA(first || cycle == 6'd1),
+    .SE(scan_en),
+    .GCLK(tap_clk)
   );
 
   always_ff @(posedge tap_clk) begin

@@ -1,17 +1,17 @@
-// Clock gate: the kit's integrated gate, open while enable or scan_en is high
+// Clock gate: the kit's integrated gate, with its pins, open while ENA or SE is high
 
 module dfse_clock_gate (
-  input  logic clk,
-  input  logic enable,
-  input  logic scan_en,
-  output logic gated_clk
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
 );
 
   ICGx1_ASAP7_75t_L u_cell (
-    .ENA(enable),
-    .SE(scan_en),
-    .CLK(clk),
-    .GCLK(gated_clk)
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK),
+    .GCLK(GCLK)
   );
 
 endmodule

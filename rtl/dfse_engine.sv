@@ -55,10 +55,10 @@ module dfse_engine
   coef_set_t coefficients;
 
   dfse_clock_gate u_start_gate (
-    .clk(clk),
-    .enable(start),
-    .scan_en(scan_en),
-    .gated_clk(start_clk)
+    .CLK(clk),
+    .ENA(start),
+    .SE(scan_en),
+    .GCLK(start_clk)
   );
 
   always_ff @(posedge start_clk) begin

@@ -45,10 +45,10 @@ module dfse_result_select
   logic result_clk;
 
   dfse_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(load),
-    .scan_en(scan_en),
-    .gated_clk(result_clk)
+    .CLK(clk),
+    .ENA(load),
+    .SE(scan_en),
+    .GCLK(result_clk)
   );
 
   always_ff @(posedge result_clk)

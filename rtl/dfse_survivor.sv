@@ -33,10 +33,10 @@ module dfse_survivor
     logic opening;
 
     dfse_clock_gate u_gate (
-      .clk(clk),
-      .enable(cycle >= FIRST_CYCLE && cycle <= 6'(W)),
-      .scan_en(scan_en),
-      .gated_clk(position_clk)
+      .CLK(clk),
+      .ENA(cycle >= FIRST_CYCLE && cycle <= 6'(W)),
+      .SE(scan_en),
+      .GCLK(position_clk)
     );
 
     assign opening = cycle == FIRST_CYCLE;

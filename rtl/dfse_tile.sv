@@ -89,10 +89,10 @@ module dfse_tile
   assign sample_enable = reset || !running || started[0] || (phase >= 6'd1 && phase <= 6'(Q)) || phase == 6'(P - 1);
 
   dfse_clock_gate u_sample_gate (
-    .clk(clk),
-    .enable(sample_enable),
-    .scan_en(scan_en),
-    .gated_clk(sample_clk)
+    .CLK(clk),
+    .ENA(sample_enable),
+    .SE(scan_en),
+    .GCLK(sample_clk)
   );
 
   always_ff @(posedge sample_clk)
@@ -129,10 +129,10 @@ module dfse_tile
     logic bank_clk;
 
     dfse_clock_gate u_bank_gate (
-      .clk(clk),
-      .enable(load && newest != 1'(b)),
-      .scan_en(scan_en),
-      .gated_clk(bank_clk)
+      .CLK(clk),
+      .ENA(load && newest != 1'(b)),
+      .SE(scan_en),
+      .GCLK(bank_clk)
     );
 
     coef_set_t stored;
@@ -230,10 +230,10 @@ module dfse_tile
   end
 
   dfse_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(|word_select || output_busy || reset),
-    .scan_en(scan_en),
-    .gated_clk(output_clk)
+    .CLK(clk),
+    .ENA(|word_select || output_busy || reset),
+    .SE(scan_en),
+    .GCLK(output_clk)
   );
 
   always_ff @(posedge output_clk)

@@ -30,10 +30,10 @@ module dfse_window_buffer
   logic first_clk;
 
   dfse_clock_gate u_first_gate (
-    .clk(clk),
-    .enable(write_first),
-    .scan_en(scan_en),
-    .gated_clk(first_clk)
+    .CLK(clk),
+    .ENA(write_first),
+    .SE(scan_en),
+    .GCLK(first_clk)
   );
 
   for (genvar e = 1; e < FIRST_PART - 2; e++) begin : g_first
@@ -50,10 +50,10 @@ module dfse_window_buffer
     logic second_clk;
 
     dfse_clock_gate u_second_gate (
-      .clk(clk),
-      .enable(write_second),
-      .scan_en(scan_en),
-      .gated_clk(second_clk)
+      .CLK(clk),
+      .ENA(write_second),
+      .SE(scan_en),
+      .GCLK(second_clk)
     );
 
     for (genvar e = FIRST_PART - 2; e <= W - 3; e++) begin : g_second
