@@ -15,7 +15,10 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_case_analysis 1 [get_ports scan_en]
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views leave the driver out, as in the functional mode.
+if {![info exists ::env(TILE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets

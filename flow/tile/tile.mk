@@ -13,7 +13,7 @@ TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
     TILE_NETLIST=$(TILE_NETLIST) $(TILE_LAYOUT_TOOL_SETTINGS)
 
 .PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-eqcheck \
-    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final FORCE
+    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final tile-views FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
@@ -168,4 +168,24 @@ $(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done scripts/check_gds_pins.py
 	touch $@
 
 tile-final: $(TILE_BUILD)/final.done
+
+# Hand-off views
+# Each corner's Liberty is written in a session with that corner alone, since a session with several
+# gives every view the slow corner's clock-to-output. The RC rules are the same at every corner.
+TILE_VIEWS := $(TILE_BUILD)/views
+
+$(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done flow/scripts/write_views.tcl
+	mkdir -p $(TILE_VIEWS)
+	for corner in SS TT FF; do \
+	    export TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner \
+	        TILE_VIEWS_DIR=$(TILE_VIEWS) TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' TILE_LIBS_TT='$(ASAP7_TYPICAL_LIBS)' \
+	        TILE_LIBS_FF='$(ASAP7_FAST_LIBS)' PLATFORM_DIR=$(ASAP7_DIR); \
+	    $(call layout_script,flow/scripts/write_views.tcl,$(TILE_VIEWS)/views_$${corner}.log); \
+	done
+	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS)/
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/dfse_tile.gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/dfse_tile.def
+	touch $@
+
+tile-views: $(TILE_BUILD)/views.done
 

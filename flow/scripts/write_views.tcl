@@ -1,0 +1,22 @@
+# Hand-off views of the routed tile at one corner: Liberty, SPEF, and at SS the LEF and netlist
+
+set corner $::env(TILE_CORNER)
+foreach library $::env(TILE_LIBS_$corner) { read_liberty $library }
+read_db $::env(TILE_DB)
+
+# The timing model counts from the tile's pins, so the SDC is read without the port driver.
+set ::env(TILE_VIEWS) 1
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] rc.tcl]
+set views $::env(TILE_VIEWS_DIR)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/dfse_tile_$corner.spef
+read_spef $views/dfse_tile_$corner.spef
+
+write_timing_model -library_name dfse_tile_$corner $views/dfse_tile_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/dfse_tile.lef
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/dfse_tile.v
+}
