@@ -13,7 +13,7 @@ TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
     TILE_NETLIST=$(TILE_NETLIST) $(TILE_LAYOUT_TOOL_SETTINGS)
 
 .PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-eqcheck \
-    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final tile-views FORCE
+    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final tile-views tile-image FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
@@ -189,3 +189,11 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done flow/scripts/write_views.tcl
 
 tile-views: $(TILE_BUILD)/views.done
 
+# Picture of the routed tile
+TILE_IMAGE := doc/images/dfse_tile.png
+
+tile-image: $(TILE_BUILD)/final.done flow/scripts/image.tcl
+	TILE_IMAGE_LEFS='$(ASAP7_LEFS)' TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_IMAGE=$(TILE_IMAGE) \
+	TILE_IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/scripts/image.tcl > $(TILE_REPORTS)/image.log 2>&1 || { tail -20 $(TILE_REPORTS)/image.log; exit 1; }
+	ls -l $(TILE_IMAGE)
