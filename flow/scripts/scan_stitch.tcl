@@ -39,7 +39,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # The scan output takes the last flop. Where an output buffer stands at the port, its input
-    # moves to that flop; otherwise the port joins the flop's net directly.
+    # moves to that flop. Otherwise a buffer is put at the port, because the flop's net also feeds
+    # logic, and every port that switches needs a buffer of its own.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
     set driver ""
@@ -54,7 +55,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
         set old $port_net
         $port disconnect
-        $port connect $previous
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $buffered
+        $port connect $buffered
+        set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+        $buffer setPlacementStatus PLACED
     }
     remove_unread_driver $old
     lappend lengths [llength $order]
