@@ -128,13 +128,13 @@ puts $report [format "Slew at register clock pins, worst %.1f at %s" $worst_slew
 puts $report [format "Tree cells %d (%.1f um2), clock nets %d" $tree_cells $tree_area $clock_nets]
 puts $report ""
 
-# Port registers against the mean arrival
+# Port registers against the mean arrival, scan chain ends included
 set port_pins {}
-foreach pin [get_fanout -from [get_ports {rst smp_* coef_*}] -endpoints_only -flat] {
+foreach pin [get_fanout -from [get_ports {rst smp_* coef_* scan_in*}] -endpoints_only -flat] {
     if {[get_property $pin is_port]} { continue }
     lappend port_pins [get_pin [get_full_name [get_property $pin instance]]/CLK]
 }
-foreach pin [get_fanin -to [get_ports dec_*] -startpoints_only -flat] {
+foreach pin [get_fanin -to [get_ports {dec_* scan_out*}] -startpoints_only -flat] {
     if {[get_property $pin is_port]} { continue }
     lappend port_pins [get_pin [get_full_name [get_property $pin instance]]/CLK]
 }
