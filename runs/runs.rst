@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that reached a stage worth keeping. Slacks are setup (WNS, TNS) at SS and hold
+at FF, in the functional mode, in ps. Area is the cell area without taps and fill, in µm². Each run
+with a record has its own file in this folder.
+
+======= ========= ============== ======== ======== ======== ========= ===== ========= ====================================
+Run     Commit    Stage reached  WNS      TNS      Hold     Overflow  DRC   Area      Record
+======= ========= ============== ======== ======== ======== ========= ===== ========= ====================================
+tile 1a (work)    detailed route +62.0*   0        −0.9*    0         0     9,421     001-tile-first-route.rst
+tile 1b 38177de   detailed route +16.5    0        +8.6     0         0     9,183     001-tile-first-route.rst
+tile 1c 38177de   sign-off quick +23.9†   0        +6.5†    0         0     9,183     002-tile-scan-out-buffers.rst
+tile 2  a3888b8   GDS, views     +16.8    0        +5.7     0         0     9,224     002-tile-scan-out-buffers.rst
+tile 2q a3888b8   sign-off quick +23.8†   0        +7.6†    0         0     9,224     002-tile-scan-out-buffers.rst
+======= ========= ============== ======== ======== ======== ========= ===== ========= ====================================
+
+Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
+come from the flow's stage reports. Figures marked * were timed without wire parasitics and are not
+valid. Run 1a used uncommitted RTL from before commit 38177de. DRC is the router's count.
