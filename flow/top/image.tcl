@@ -11,7 +11,7 @@ foreach {control value} {{Nets/Power} false {Nets/Ground} false {Heat Maps/Place
     lappend options -display_option [list $control $value]
 }
 save_image -resolution 0.5 {*}$options $::env(TOP_IMAGE)
-save_image -resolution 1.5 {*}$options $::env(TOP_IMAGE_SMALL)
+save_image -resolution 1.5 {*}$options -display_option {{Misc/Instances/Names} false} $::env(TOP_IMAGE_SMALL)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
