@@ -1,16 +1,14 @@
 # dfse layout settings, by stage
 
 TOP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD ?= $(TOP_HOME)/build/top
 
 export DESIGN_NAME = dfse
 export DESIGN_NICKNAME = dfse
 export PLATFORM = asap7
 
-# Tile views
-# The tile's own flow writes these; until it does, the top reads an abstract made from the plan's size.
-export TILE_LEF ?= $(TOP_BUILD)/abstract/dfse_tile.lef
-export TILE_LIB ?= $(TOP_BUILD)/abstract/dfse_tile.lib
+# Tile views, from the tile's own flow
+export TILE_LEF ?= $(TOP_HOME)/build/tile/views/dfse_tile.lef
+export TILE_LIB ?= $(TOP_HOME)/build/tile/views/dfse_tile_SS.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB)
 

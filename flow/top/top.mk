@@ -11,10 +11,14 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_THREADS ?= 4
 
 # Tile views
-# The tile's own flow writes these. Until it does, TILE_LEF and TILE_LIB name an abstract of the
-# planned tile.
-TILE_LEF ?= $(TOP_BUILD)/abstract/dfse_tile.lef
-TILE_LIB ?= $(TOP_BUILD)/abstract/dfse_tile.lib
+# The tile's own flow writes these, and the top is timed with the tile's slow-corner Liberty. Where
+# the tile's flow is included, its views are made first.
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/views
+TILE_LEF ?= $(TILE_VIEWS)/dfse_tile.lef
+TILE_LIB ?= $(TILE_VIEWS)/dfse_tile_SS.lib
+ifdef TILE_BUILD
+$(TILE_VIEWS)/dfse_tile.lef $(TILE_VIEWS)/dfse_tile_SS.lib: $(TILE_BUILD)/views.done
+endif
 
 TOP_FLOW = $(LAYOUT_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
     WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
