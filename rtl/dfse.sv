@@ -7,7 +7,7 @@
 // valid line that becomes dec_valid is cut to the same length.
 
 module dfse #(
-  parameter int OVERLAP = 18
+  parameter int OVERLAP = dfse_tile_pkg::OVERLAP
 ) (
   input  logic         clk,
   input  logic         axi_clk,

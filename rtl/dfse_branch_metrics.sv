@@ -9,7 +9,7 @@
 module dfse_branch_metrics
   import dfse_tile_pkg::*;
 #(
-  parameter int OVERLAP = 18,
+  parameter int OVERLAP = dfse_tile_pkg::OVERLAP,
   parameter int POSITION = 0
 ) (
   input  logic         clk,

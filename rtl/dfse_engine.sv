@@ -8,7 +8,7 @@
 module dfse_engine
   import dfse_tile_pkg::*;
 #(
-  parameter int OVERLAP = 18,
+  parameter int OVERLAP = dfse_tile_pkg::OVERLAP,
   parameter int INDEX = 0
 ) (
   input  logic                              clk,

@@ -3,7 +3,7 @@
 module dfse_result_select
   import dfse_tile_pkg::*;
 #(
-  parameter int OVERLAP = 18
+  parameter int OVERLAP = dfse_tile_pkg::OVERLAP
 ) (
   input  logic                              clk,
   input  logic                              scan_en,

@@ -9,7 +9,7 @@
 module dfse_tile
   import dfse_tile_pkg::*;
 #(
-  parameter int OVERLAP = 18
+  parameter int OVERLAP = dfse_tile_pkg::OVERLAP
 ) (
   input  logic         clk,
   input  logic         rst,

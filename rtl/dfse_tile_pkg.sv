@@ -2,6 +2,11 @@
 
 package dfse_tile_pkg;
 
+  // Window overlap, 12 or 18
+  // Both values are supported. 12 was taken because its tile came nearest the planned size at the
+  // first synthesis.
+  localparam int OVERLAP = 12;
+
   localparam int ENGINES = 10;
   localparam int WORD_SAMPLES = 100;
   localparam int SAMPLE_BITS = 6;

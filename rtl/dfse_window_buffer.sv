@@ -8,7 +8,7 @@
 module dfse_window_buffer
   import dfse_tile_pkg::*;
 #(
-  parameter int OVERLAP = 18,
+  parameter int OVERLAP = dfse_tile_pkg::OVERLAP,
   parameter int POSITION = 0
 ) (
   input  logic         clk,
