@@ -199,8 +199,10 @@ module dfse #(
 
   // Tiles
   // Tile t sits in column t / 2, north of the spine for even t. The scan chains of the four tiles in
-  // a half row run in series from west to east: half rows 0 to 3 are west north, west south, east
-  // north and east south, and scan_in[8h + k] feeds chain k of the half row's first tile.
+  // a half row run in series towards the centre, west to east in the west half and east to west in
+  // the east half, so that every chain ends beside the scan pins at the south centre. Half rows 0 to
+  // 3 are west north, west south, east north and east south, and scan_in[8h + k] feeds chain k of
+  // the half row's first tile.
   logic [TILES-1:0][199:0] tile_decisions;
   logic [TILES-1:0][7:0] tile_scan_in;
   logic [TILES-1:0][7:0] tile_scan_out;
@@ -209,14 +211,17 @@ module dfse #(
     localparam bit EAST = t >= HALF;
     localparam int HALF_ROW = 2 * (t / HALF) + t % 2;
     localparam int POSITION = (t % HALF) / 2;
+    localparam int ORDER = EAST ? 3 - POSITION : POSITION;
 
-    if (POSITION == 0) begin : g_chain_head
+    if (ORDER == 0) begin : g_chain_head
       assign tile_scan_in[t] = scan_in[8*HALF_ROW +: 8];
-    end else begin : g_chain_link
+    end else if (EAST) begin : g_chain_link_east
+      assign tile_scan_in[t] = tile_scan_out[t+2];
+    end else begin : g_chain_link_west
       assign tile_scan_in[t] = tile_scan_out[t-2];
     end
 
-    if (POSITION == 3) begin : g_chain_tail
+    if (ORDER == 3) begin : g_chain_tail
       assign scan_out[8*HALF_ROW +: 8] = tile_scan_out[t];
     end
 
