@@ -44,8 +44,9 @@ where ``L`` gives the level of a symbol and ``X(j)`` is the level of ``x(j)``, o
 before the window's first step. The state term ``α·L(s)`` is always counted, also at the first step,
 where every state stands for one of the four possible previous symbols. The error is
 ``e = 4·y(k) − E``, and the branch metric is ``min(63, floor(|e| / 4))``. The exact error reaches
-about ±2,100 quarter LSBs at extreme coefficients, so an implementation either keeps 13 bits or
-clamps ``e`` to ±300 quarter LSBs (±75 LSB) first, beyond which every metric saturates anyway.
+about ±2,100 quarter LSBs at extreme coefficients. An implementation may clamp ``e`` to ±300
+quarter LSBs (±75 LSB) first, or keep it modulo 4096, because every value beyond ±252 saturates and
+a wrapped value still has a magnitude of at least 1,996. The RTL keeps 12 bits.
 
 Path metrics are 9 bits and wrap modulo 512. Metric ``p`` is less than metric ``q`` when
 ``(p − q) mod 512`` is 256 or more. This is valid because the four metrics of a step never spread
@@ -72,9 +73,8 @@ Input words per tile              4        5
 Latency L (cycles, W + 7)         39       55
 ================================= ======== ========
 
-The design is written for both values (RTL parameter ``OVERLAP``). The first synthesis counted the
-tile at both, and the value nearest the statement of work's 25,000 cells a tile was taken (section
-Sizing).
+The design is written for both values (``OVERLAP`` in the tile's package) and uses 12, the value
+whose tile came nearest the statement of work's 25,000 cells (section Sizing).
 
 Window ``w`` keeps the symbols ``K·w`` to ``K·w + K − 1``, so it starts at symbol
 ``K·w − warm-up`` and ends at ``K·w + K + merge − 1``. Symbol ``100m + i`` is sample ``i`` of word
@@ -327,5 +327,9 @@ tile's ports, for its mutants and netlist simulation.
 Sizing
 ------
 
-The window overlap is chosen from the first synthesis of the tile at both values. The counts and the
-choice are recorded in the run records (``runs/``).
+The first synthesis of the tile counted 61,700 cells at ``O = 12`` and 69,330 at ``O = 18`` (run
+record *Tile sizing at both overlaps*). Both lie far above the statement of work's 25,000 cells, and
+12 is nearer, so the design uses ``O = 12`` and its latency is 39 cycles. The planned size is
+corrected to the count, about 62,000 cells and 8,600 µm² of scan netlist a tile. At 58% starting
+utilization the tile is about 116 × 133 µm, and the die about 982 × 320 µm. With the spine the block
+holds about one million cells after layout.
