@@ -1,0 +1,65 @@
+# jadeite-dfse build: model, vectors, benches, both layout levels and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+OVERLAP ?= 18
+
+include tools/tools.mk
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.PHONY: help ci tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
+
+help:
+	@echo "make ci            what CI runs: model checks, bench, tile placement, equivalence, early sign-off"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make tile-place    tile through global placement (build/tile)"
+	@echo "make top-place     top through global placement (build/top)"
+	@echo "make signoff       every level from RTL to GDS, then sign-off"
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model scripts
+
+cases:
+	$(PYTHON) model/make_cases.py --overlap $(OVERLAP)
+
+# Sign-off runs, each into its own folder
+SIGNOFF ?= signoff
+
+SIGNOFF_CORES ?= 8
+
+signoff-function:
+	$(SIGNOFF) run signoff/dfse_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/function_tile
+	$(SIGNOFF) run signoff/dfse.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/function_top
+
+# Early views of the placed tile, so that CI can synthesize the top and judge its constraints
+# without routing the tile first
+PLACE_VIEWS := $(TILE_BUILD)/place_views
+
+$(PLACE_VIEWS)/dfse_tile_SS.lib: $(TILE_BUILD)/place.done flow/scripts/write_place_views.tcl
+	mkdir -p $(PLACE_VIEWS)
+	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_SDC=$(TILE_SDC) TILE_VIEWS_DIR=$(PLACE_VIEWS) \
+	TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' PLATFORM_DIR=$(ASAP7_DIR) \
+	$(call layout_script,flow/scripts/write_place_views.tcl,$(PLACE_VIEWS)/views.log)
+
+tile-place-views: $(PLACE_VIEWS)/dfse_tile_SS.lib
+
+signoff-early: tile-place tile-place-views
+	$(SIGNOFF) run signoff/dfse_tile.toml --early $(TILE_BUILD)/dfse_tile_placed.def --out build/signoff/early_tile
+	$(MAKE) --no-print-directory TOP_BUILD=$(PROJECT_ROOT)/build/top_early TILE_LEF=$(PLACE_VIEWS)/dfse_tile.lef \
+	    TILE_LIB=$(PLACE_VIEWS)/dfse_tile_SS.lib top-synth
+	$(SIGNOFF) run signoff/dfse.toml -D tile_views=$(PLACE_VIEWS) --early build/top_early/synth/dfse.v \
+	    --out build/signoff/early_top
+
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/dfse_tile.toml
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/dfse.toml
+
+signoff: signoff-tile signoff-top
+
+ci: model-test signoff-function tile-place tile-check-floorplan tile-eqcheck signoff-early
