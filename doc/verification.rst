@@ -19,26 +19,27 @@ values, and ends with ``BENCH FAIL``. A watchdog ends a run 256 cycles after its
 Runs
 ----
 
-The cases come from the model at the chosen overlap. Each top-level run is one folder.
+The cases come from the model at the chosen overlap. Each top-level run reads one case folder.
 
-============== ===========================================================================
-Run            What it covers
-============== ===========================================================================
-workload       a sustained stream with every word valid, measured for throughput, and the
-               activity for power
-commit         coefficient commits at several stream positions, and a commit refused while
-               the previous one is busy
-core_reset     a core reset in mid-traffic, with AXI accesses going on, an AXI access in the
-               first cycle after it, and a commit during the reset
-axi_reset      an AXI reset in mid-traffic while the stream goes on, and a request raised
-               before the slave leaves reset
-valid_gaps     gaps in ``smp_valid`` of several lengths, both edges of every gap judged
-full_swing     full-swing 1+D symbols (α = 4.0) with zero noise, where every decision is right
-extremes       saturated samples and extreme coefficients, where the error must not wrap
-ties           samples that make path metrics tie, where the lower state must win
-registers      every register read and written, refused writes and reads, and read and write
-               of one register at the same edge
-============== ===========================================================================
+====================== ===========================================================================
+Run                    What it covers
+====================== ===========================================================================
+workload               a sustained stream with every word valid, measured for throughput, and the
+                       activity for power
+commit                 coefficient commits at several stream positions, and a commit refused while
+                       the previous one is busy
+core_reset             a core reset in mid-traffic, with AXI accesses going on, an AXI access in the
+                       first cycle after it, and a commit during the reset
+axi_reset              an AXI reset in mid-traffic while the stream goes on, and a request raised
+                       before the slave leaves reset
+valid_gaps             gaps in ``smp_valid`` of several lengths, both edges of every gap judged
+full_swing             full-swing 1+D symbols (α = 4.0) with zero noise, where every decision is right
+extremes               saturated samples and extreme coefficients, where the error must not wrap
+ties                   samples that make path metrics tie, where the lower state must win
+registers              every register read and written, refused writes and reads, and read and write
+                       of one register at the same edge
+registers +axi_stress  the same case with the AXI master stressed (below)
+====================== ===========================================================================
 
 The tile testbench has two runs, ``tile_workload`` (a stream at the tile's ports) and
 ``tile_commit`` (coefficient loads at several words). ``scan_en`` and ``scan_in`` are held at 0.
@@ -67,11 +68,14 @@ same for ``axi_rst_n`` on the even edges.
      - Core reset
    * - The handshake comes at the edge the case gives
      - AXI4-Lite slave; AXI reset
-   * - ``s_axi_awready`` equals ``s_axi_wready``, and a ready is high only under a request
+   * - ``s_axi_awready`` equals ``s_axi_wready``, and a ready is high only while its request is
+       up (for a write, both ``s_axi_awvalid`` and ``s_axi_wvalid``)
      - AXI4-Lite slave (raised together for one cycle after the request is sampled)
    * - ``s_axi_bvalid`` comes at the edge after the write handshake, never without one
      - AXI4-Lite slave
    * - ``s_axi_rvalid`` comes only after a read handshake, within 32 cycles
+     - AXI4-Lite slave
+   * - A response held by a low ready stays, unchanged, until it is taken
      - AXI4-Lite slave
    * - BRESP, RRESP and RDATA equal the model
      - Registers; Commit; Collisions on one register
@@ -91,6 +95,21 @@ quarter period after the operation's start edge, holds them until the handshake,
 must. A response still pending when the slave's outputs go quiet is dropped, as the interface allows,
 and printed as a note. A request with no handshake within 64 cycles outside reset, or a response
 missing after 32, is an error, and so is any operation left open at the end of the run.
+
+With ``+axi_stress`` the master uses the freedom that AXI gives it without moving any handshake
+edge of the case, so the same expected edges still hold:
+
+* A write whose channel is free one ``axi_clk`` cycle before its start edge raises ``s_axi_awvalid``
+  (even operations) or ``s_axi_wvalid`` (odd ones) a cycle early. A slave that answered one valid
+  alone would complete the handshake two edges early.
+* An odd operation holds ``s_axi_bready`` or ``s_axi_rready`` low at the first edge of its response,
+  where the next operation of the channel starts no earlier than that. The response must stay, and
+  stay unchanged, until it is taken.
+* When the next operation is due at the edge after a held response, its request goes up while the
+  response is still pending. The slave must not answer it before the response is taken.
+
+The stressed run catches slaves that ignore ``s_axi_bready``, ``s_axi_rready``, ``s_axi_wvalid`` or a
+pending response, none of which the plain runs can see.
 
 The tile testbench compares ``dec_data`` with the model at every judged edge. Since ``rst`` is
 registered at the pin, it also checks that ``dec_data`` is zero at every edge whose two previous
@@ -114,8 +133,10 @@ Not covered
 
 * Verilator simulates in two states, so the unknown-value checks act only in the four-state
   simulator.
-* ``s_axi_bready`` and ``s_axi_rready`` are never low, so response back-pressure is not exercised,
-  and the write address and data always come together.
+* Back-pressure lasts one cycle at most, and the write address and data are never more than one
+  cycle apart, because a case's handshake edges leave no more room.
+* No write completes its handshake at the edge at which an AXI reset takes effect, so whether it
+  acts is not judged. The interface description leaves this edge open.
 * The read data may come at any edge within the timeout, because the interface does not fix it.
 * Outputs at edges ``a + 1`` to ``a + 4`` of a core reset are only checked for the zero rule and
   for unknown values.

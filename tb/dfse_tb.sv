@@ -1,7 +1,8 @@
 // Self-checking testbench of dfse, driven by the reference model's vectors in tests/cases/
 //
 // Runs, one +case=NAME each: workload, commit, core_reset, axi_reset, valid_gaps, full_swing,
-// extremes, ties, registers. +period_ns sets the clk period (axi_clk runs at twice it).
+// extremes, ties, registers, and registers again with +axi_stress. +period_ns sets the clk
+// period (axi_clk runs at twice it).
 
 `timescale 1ns/1ps
 
@@ -251,6 +252,10 @@ module dfse_tb;
   // AXI4-Lite master
   // One channel state per direction. Requests are held through an AXI reset, as the
   // interface asks of the master, while a response still pending then is dropped.
+  // With +axi_stress the master also raises AWVALID or WVALID one axi_clk cycle before the
+  // other, holds BREADY or RREADY low at the first edge of a response, and raises the next
+  // request of the channel while that response is held, wherever the operations around leave
+  // room. None of these moves a handshake edge, so the case's edges still hold.
   typedef enum int {IDLE, REQUEST, RESPONSE} channel_state_t;
 
   typedef struct {
@@ -258,6 +263,13 @@ module dfse_tb;
     int operation;
     int handshake_edge;
     int wait_edges;
+    bit partial;
+    bit raised_next;
+    int next_operation;
+    bit stall;
+    bit stalled;
+    logic [1:0] stalled_resp;
+    logic [31:0] stalled_data;
     int done;
     int dropped;
   } channel_t;
@@ -266,6 +278,10 @@ module dfse_tb;
   channel_t read_channel;
   int write_queue [$];
   int read_queue [$];
+  bit axi_stress;
+  int held_responses;
+  int split_requests;
+  int overlapped_requests;
 
   int axi_assert_edge;
   int axi_release_edge;
@@ -335,6 +351,85 @@ module dfse_tb;
     return axi_reset_seen && (axi_in_reset || t <= axi_release_edge + 4);
   endfunction
 
+  // Handshake of the request in flight at edge t
+  function automatic void take_handshake(ref channel_t channel, input int t, input string name);
+    int k = channel.operation;
+
+    channel.state = RESPONSE;
+    channel.handshake_edge = t;
+    channel.wait_edges = 0;
+    channel.stalled = 1'b0;
+    if (op_handshake(k) != 0 && op_handshake(k) != t)
+      fail($sformatf("edge %0d %s %0d at %h handshake expected at edge %0d",
+                     t, name, k, op_addr(k), op_handshake(k)));
+  endfunction
+
+  function automatic void wait_handshake(ref channel_t channel, input int t, input string name);
+    if (!axi_holding(t))
+      channel.wait_edges += 2;
+    if (channel.wait_edges > HANDSHAKE_TIMEOUT) begin
+      fail($sformatf("edge %0d %s %0d at %h got no handshake", t, name, channel.operation,
+                     op_addr(channel.operation)));
+      channel.state = IDLE;
+    end
+  endfunction
+
+  // Response valid at edge t with its ready as driven; 1 when the response completes there
+  function automatic bit take_response(ref channel_t channel, input int t, input bit ready,
+                                       input logic [1:0] resp, input logic [31:0] data,
+                                       input bit is_read, input string name);
+    int k = channel.operation;
+
+    if (channel.stalled && (resp !== channel.stalled_resp || data !== channel.stalled_data))
+      fail($sformatf("edge %0d %s %0d response changed while held: %b/%h then %b/%h", t, name, k,
+                     channel.stalled_resp, channel.stalled_data, resp, data));
+    if (!ready) begin
+      held_responses++;
+      channel.stalled = 1'b1;
+      channel.stalled_resp = resp;
+      channel.stalled_data = data;
+      return 1'b0;
+    end
+    if (resp !== op_resp(k) || (is_read && data !== op_rdata(k)))
+      fail($sformatf("edge %0d %s %0d at %h expected %b/%h got %b/%h", t, name, k, op_addr(k),
+                     op_resp(k), is_read ? op_rdata(k) : 32'h0, resp, is_read ? data : 32'h0));
+    channel.state = IDLE;
+    channel.done++;
+    return 1'b1;
+  endfunction
+
+  function automatic void wait_response(ref channel_t channel, input int t, input bit exact,
+                                        input string name);
+    if (channel.stalled) begin
+      fail($sformatf("edge %0d %s %0d response withdrawn before it was taken", t, name,
+                     channel.operation));
+      channel.state = IDLE;
+    end else if (axi_quiet(t)) begin
+      $display("NOTE edge %0d %s %0d response dropped by the AXI reset", t, name, channel.operation);
+      channel.state = IDLE;
+      channel.dropped++;
+    end else begin
+      if (exact && t == channel.handshake_edge + 2)
+        fail($sformatf("edge %0d %s response not raised in the cycle after the handshake at edge %0d",
+                       t, name, channel.handshake_edge));
+      channel.wait_edges += 2;
+      if (channel.wait_edges > RESPONSE_TIMEOUT) begin
+        fail($sformatf("edge %0d %s %0d got no response", t, name, channel.operation));
+        channel.state = IDLE;
+      end
+    end
+  endfunction
+
+  // A request raised while the previous response was held becomes the channel's own
+  function automatic void promote(ref channel_t channel);
+    if (channel.state == IDLE && channel.raised_next) begin
+      channel.raised_next = 1'b0;
+      channel.operation = channel.next_operation;
+      channel.state = REQUEST;
+      channel.wait_edges = 0;
+    end
+  endfunction
+
   task automatic check_axi(int t);
     logic awready;
     logic wready;
@@ -344,7 +439,6 @@ module dfse_tb;
     logic rvalid;
     logic [1:0] rresp;
     logic [31:0] rdata;
-    int k;
 
     awready = s_axi_awready;
     wready = s_axi_wready;
@@ -368,133 +462,131 @@ module dfse_tb;
 
     // write address and data
     if (awready === 1'b1 || wready === 1'b1) begin
-      if (write_channel.state != REQUEST) begin
-        fail($sformatf("edge %0d AWREADY/WREADY high with no write request", t));
-      end else begin
-        k = write_channel.operation;
-        write_channel.state = RESPONSE;
-        write_channel.handshake_edge = t;
-        write_channel.wait_edges = 0;
-        if (op_handshake(k) != 0 && op_handshake(k) != t)
-          fail($sformatf("edge %0d write %0d to %h handshake expected at edge %0d",
-                         t, k, op_addr(k), op_handshake(k)));
-      end
+      if (write_channel.state != REQUEST || s_axi_awvalid !== 1'b1 || s_axi_wvalid !== 1'b1)
+        fail($sformatf("edge %0d AWREADY/WREADY high without both AWVALID and WVALID (%b %b)",
+                       t, s_axi_awvalid, s_axi_wvalid));
+      else
+        take_handshake(write_channel, t, "write");
     end else if (write_channel.state == REQUEST) begin
-      if (!axi_holding(t))
-        write_channel.wait_edges += 2;
-      if (write_channel.wait_edges > HANDSHAKE_TIMEOUT) begin
-        fail($sformatf("edge %0d write %0d to %h got no handshake", t, write_channel.operation,
-                       op_addr(write_channel.operation)));
-        write_channel.state = IDLE;
-      end
+      wait_handshake(write_channel, t, "write");
     end
 
     // write response
     if (bvalid === 1'b1) begin
-      if (write_channel.state != RESPONSE || t < write_channel.handshake_edge + 2) begin
+      if (write_channel.state != RESPONSE || t < write_channel.handshake_edge + 2)
         fail($sformatf("edge %0d BVALID high with no write handshake before it", t));
-      end else begin
-        k = write_channel.operation;
-        if (bresp !== op_resp(k))
-          fail($sformatf("edge %0d write %0d to %h BRESP expected %b got %b",
-                         t, k, op_addr(k), op_resp(k), bresp));
-        write_channel.state = IDLE;
-        write_channel.done++;
-      end
+      else
+        void'(take_response(write_channel, t, s_axi_bready, bresp, 32'h0, 1'b0, "write"));
     end else if (write_channel.state == RESPONSE && t > write_channel.handshake_edge) begin
-      if (axi_quiet(t)) begin
-        $display("NOTE edge %0d write %0d response dropped by the AXI reset", t, write_channel.operation);
-        write_channel.state = IDLE;
-        write_channel.dropped++;
-      end else begin
-        if (t == write_channel.handshake_edge + 2)
-          fail($sformatf("edge %0d BVALID not raised in the cycle after the handshake at edge %0d",
-                         t, write_channel.handshake_edge));
-        write_channel.wait_edges += 2;
-        if (write_channel.wait_edges > RESPONSE_TIMEOUT) begin
-          fail($sformatf("edge %0d write %0d got no response", t, write_channel.operation));
-          write_channel.state = IDLE;
-        end
-      end
+      wait_response(write_channel, t, 1'b1, "write");
     end
+    promote(write_channel);
 
     // read address
     if (arready === 1'b1) begin
-      if (read_channel.state != REQUEST) begin
+      if (read_channel.state != REQUEST || s_axi_arvalid !== 1'b1)
         fail($sformatf("edge %0d ARREADY high with no read request", t));
-      end else begin
-        k = read_channel.operation;
-        read_channel.state = RESPONSE;
-        read_channel.handshake_edge = t;
-        read_channel.wait_edges = 0;
-        if (op_handshake(k) != 0 && op_handshake(k) != t)
-          fail($sformatf("edge %0d read %0d of %h handshake expected at edge %0d",
-                         t, k, op_addr(k), op_handshake(k)));
-      end
+      else
+        take_handshake(read_channel, t, "read");
     end else if (read_channel.state == REQUEST) begin
-      if (!axi_holding(t))
-        read_channel.wait_edges += 2;
-      if (read_channel.wait_edges > HANDSHAKE_TIMEOUT) begin
-        fail($sformatf("edge %0d read %0d of %h got no handshake", t, read_channel.operation,
-                       op_addr(read_channel.operation)));
-        read_channel.state = IDLE;
-      end
+      wait_handshake(read_channel, t, "read");
     end
 
     // read data
     if (rvalid === 1'b1) begin
-      if (read_channel.state != RESPONSE || t < read_channel.handshake_edge + 2) begin
+      if (read_channel.state != RESPONSE || t < read_channel.handshake_edge + 2)
         fail($sformatf("edge %0d RVALID high with no read handshake before it", t));
-      end else begin
-        k = read_channel.operation;
-        if (rresp !== op_resp(k) || rdata !== op_rdata(k))
-          fail($sformatf("edge %0d read %0d of %h expected %b/%h got %b/%h",
-                         t, k, op_addr(k), op_resp(k), op_rdata(k), rresp, rdata));
-        read_channel.state = IDLE;
-        read_channel.done++;
-      end
+      else
+        void'(take_response(read_channel, t, s_axi_rready, rresp, rdata, 1'b1, "read"));
     end else if (read_channel.state == RESPONSE && t > read_channel.handshake_edge) begin
-      if (axi_quiet(t)) begin
-        $display("NOTE edge %0d read %0d response dropped by the AXI reset", t, read_channel.operation);
-        read_channel.state = IDLE;
-        read_channel.dropped++;
-      end else begin
-        read_channel.wait_edges += 2;
-        if (read_channel.wait_edges > RESPONSE_TIMEOUT) begin
-          fail($sformatf("edge %0d read %0d got no response", t, read_channel.operation));
-          read_channel.state = IDLE;
-        end
-      end
+      wait_response(read_channel, t, 1'b0, "read");
     end
+    promote(read_channel);
   endtask
+
+  // Odd operations stall where the next operation of the channel starts no earlier than edge
+  // t + 4. Even ones leave the channel free early, so the next request can be split.
+  function automatic bit stall_fits(int queue [$], int k, int t);
+    return axi_stress && k % 2 != 0 && !axi_holding(t) &&
+           (queue.size() == 0 || op_start(queue[0]) >= t + 4);
+  endfunction
+
+  // The next request goes up with the held response where it is due at the next edge
+  function automatic bit overlap_fits(channel_t channel, int queue [$], int t);
+    return axi_stress && channel.state == RESPONSE && channel.stalled && !channel.raised_next &&
+           queue.size() > 0 && op_start(queue[0]) == t + 2 && !axi_holding(t + 2);
+  endfunction
 
   // Master outputs after edge t: end handshaken requests, start due ones
   task automatic drive_axi(int t);
     int k;
 
-    if (write_channel.state != REQUEST) begin
+    // write response ready
+    if (write_channel.state == RESPONSE && write_channel.handshake_edge == t)
+      write_channel.stall = stall_fits(write_queue, write_channel.operation, t);
+    s_axi_bready = !(write_channel.state == RESPONSE && write_channel.stall &&
+                     write_channel.handshake_edge == t);
+
+    // write request
+    if (overlap_fits(write_channel, write_queue, t)) begin
+      k = write_queue.pop_front();
+      overlapped_requests++;
+      write_channel.raised_next = 1'b1;
+      write_channel.next_operation = k;
+      s_axi_awaddr = op_addr(k);
+      s_axi_wdata = op_wdata(k);
+      s_axi_wstrb = op_wstrb(k);
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else if (write_channel.state != REQUEST && !write_channel.raised_next) begin
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
+    end else if (write_channel.partial) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      write_channel.partial = 1'b0;
     end
     if (write_channel.state == IDLE && write_queue.size() > 0 &&
-        op_start(write_queue[0]) <= t) begin
+        (op_start(write_queue[0]) <= t ||
+         (axi_stress && op_start(write_queue[0]) == t + 2 && !axi_holding(t + 2)))) begin
       k = write_queue.pop_front();
-      if (op_start(k) != t)
-        fail($sformatf("edge %0d write %0d starts late, due at edge %0d", t, k, op_start(k)));
       write_channel.operation = k;
       write_channel.state = REQUEST;
       write_channel.wait_edges = 0;
       s_axi_awaddr = op_addr(k);
       s_axi_wdata = op_wdata(k);
       s_axi_wstrb = op_wstrb(k);
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
+      if (op_start(k) > t) begin
+        split_requests++;
+        write_channel.partial = 1'b1;
+        s_axi_awvalid = k % 2 == 0;
+        s_axi_wvalid = k % 2 != 0;
+      end else begin
+        if (op_start(k) != t)
+          fail($sformatf("edge %0d write %0d starts late, due at edge %0d", t, k, op_start(k)));
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+      end
     end
 
-    if (read_channel.state != REQUEST)
+    // read response ready
+    if (read_channel.state == RESPONSE && read_channel.handshake_edge == t)
+      read_channel.stall = stall_fits(read_queue, read_channel.operation, t);
+    s_axi_rready = !(read_channel.state == RESPONSE && read_channel.stall &&
+                     read_channel.handshake_edge == t);
+
+    // read request
+    if (overlap_fits(read_channel, read_queue, t)) begin
+      k = read_queue.pop_front();
+      overlapped_requests++;
+      read_channel.raised_next = 1'b1;
+      read_channel.next_operation = k;
+      s_axi_araddr = op_addr(k);
+      s_axi_arvalid = 1'b1;
+    end else if (read_channel.state != REQUEST && !read_channel.raised_next) begin
       s_axi_arvalid = 1'b0;
-    if (read_channel.state == IDLE && read_queue.size() > 0 &&
-        op_start(read_queue[0]) <= t) begin
+    end
+    if (read_channel.state == IDLE && read_queue.size() > 0 && op_start(read_queue[0]) <= t) begin
       k = read_queue.pop_front();
       if (op_start(k) != t)
         fail($sformatf("edge %0d read %0d starts late, due at edge %0d", t, k, op_start(k)));
@@ -555,6 +647,7 @@ module dfse_tb;
       pending++;
     if (read_channel.state != IDLE)
       pending++;
+    pending += int'(write_channel.raised_next) + int'(read_channel.raised_next);
     if (pending > 0)
       fail($sformatf("%0d AXI operations did not complete", pending));
 
@@ -573,6 +666,9 @@ module dfse_tb;
 
     if (compared_valid_words == 0)
       fail("no valid decision word was compared");
+    if (axi_stress)
+      $display("AXI stress: %0d responses held a cycle, %0d requests raised under them, %0d writes split",
+               held_responses, overlapped_requests, split_requests);
 
     $display("compared %0d words (%0d valid), %0d writes and %0d reads answered, %0d responses dropped",
              compared_words, compared_valid_words, write_channel.done, read_channel.done,
@@ -605,6 +701,9 @@ module dfse_tb;
     scan_in = '0;
 
     errors = 0;
+    held_responses = 0;
+    split_requests = 0;
+    overlapped_requests = 0;
     compared_words = 0;
     compared_valid_words = 0;
     core_assert_edge = 0;
@@ -625,10 +724,20 @@ module dfse_tb;
     axi_in_reset = 1'b0;
     first_axi_quiet_edge = 0;
     write_channel.state = IDLE;
+    write_channel.partial = 1'b0;
+    write_channel.raised_next = 1'b0;
+    write_channel.next_operation = 0;
+    write_channel.stall = 1'b0;
+    write_channel.stalled = 1'b0;
     write_channel.done = 0;
     write_channel.dropped = 0;
     write_channel.handshake_edge = 0;
     read_channel.state = IDLE;
+    read_channel.partial = 1'b0;
+    read_channel.raised_next = 1'b0;
+    read_channel.next_operation = 0;
+    read_channel.stall = 1'b0;
+    read_channel.stalled = 1'b0;
     read_channel.done = 0;
     read_channel.dropped = 0;
     read_channel.handshake_edge = 0;
@@ -640,7 +749,11 @@ module dfse_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("case %s, clk period %.6f ns", case_name, period_ns);
+    axi_stress = $test$plusargs("axi_stress");
+    if (axi_stress)
+      $display("case %s, clk period %.6f ns, AXI stress", case_name, period_ns);
+    else
+      $display("case %s, clk period %.6f ns", case_name, period_ns);
 
     load_case();
     if (errors > 0) begin
