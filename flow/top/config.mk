@@ -39,6 +39,7 @@ export CORE_AREA := $(shell tclsh $(TOP_HOME)/flow/top/outline.tcl $(TILE_LEF) c
 export FOOTPRINT_TCL = $(TOP_HOME)/flow/top/floorplan.tcl
 export TAPCELL_TCL = $(TOP_HOME)/flow/top/tapcell.tcl
 export PDN_TCL = $(TOP_HOME)/flow/top/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_HOME)/flow/scripts/scan_replace.tcl
 # Pins are placed with the floorplan and again after the first global placement. The database keeps
 # the constraints of pins.tcl for the second time.
 export TOP_PIN_LAYERS_H = M4 M6
@@ -51,13 +52,25 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# The spine's rows are about 6% full, so a low density costs nothing and keeps the port and
+# mid-spine register banks from piling up into the narrow strips that overflowed global routing.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/top/regions.tcl
-export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/flow/top/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_HOME)/flow/top/region_members.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_HOME)/flow/top/place_repair.tcl
+export PLACE_DENSITY = 0.3
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
+
+# Register regions
+# The sample port region is 40 um deep, about 15 ps of wire from the pins, so that its 600 registers
+# and their 1,200 gates spread out. The centre region holds every register of the spine's centre.
 export TOP_PORT_REGION_DEPTH = 20
+export TOP_SAMPLE_REGION_DEPTH = 40
 export TOP_SAMPLE_REGISTERS = u_sample_port.*
 export TOP_DECISION_REGISTERS = u_decision_port.*
-export TOP_CENTRE_REGION_WIDTH = 40
-export TOP_CENTRE_REGISTERS = u_mid_spine.* u_collect.*
+export TOP_CENTRE_REGION_WIDTH = 60
+export TOP_CENTRE_REGISTERS = u_mid_spine.* u_collect.* u_coef_path.* u_valid_delay.* u_scheduler.* \
+    u_reset_release.* u_core_reset_sync.* u_axi_slave.* u_config_registers.* u_axi_reset_sync.*
+

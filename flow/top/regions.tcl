@@ -20,7 +20,31 @@ proc register_region {block name patterns box} {
             }
         }
     }
-    puts "Region $name holds $count registers named $patterns"
+    # The gate in front of each register and the inverter behind its inverted output go with it.
+    # Outside the region they would be packed against its edge, where the sample port's 1,200
+    # gates overflowed global routing.
+    set gates 0
+    foreach inst [$group getInsts] {
+        if {[$inst findITerm D] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+        set data [[$inst findITerm D] getNet]
+        set output [[$inst findITerm QN] getNet]
+        if {$data eq "NULL" || $output eq "NULL"} continue
+        foreach iterm [$data getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$driver getGroup] eq "NULL" && [llength [$data getITerms]] == 2} {
+                $group addInst $driver
+                incr gates
+            }
+        }
+        foreach iterm [$output getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [$load getGroup] eq "NULL" && [string match INV* [[$load getMaster] getName]]} {
+                $group addInst $load
+                incr gates
+            }
+        }
+    }
+    puts "Region $name holds $count registers named $patterns and $gates gates beside them"
 }
 
 set block [ord::get_db_block]
@@ -30,11 +54,12 @@ set rows [$block getRows]
 set bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
 set top [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
 set depth [expr {round($::env(TOP_PORT_REGION_DEPTH) * $dbu)}]
+set sample_depth [expr {round($::env(TOP_SAMPLE_REGION_DEPTH) * $dbu)}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set half_width [expr {round($::env(TOP_CENTRE_REGION_WIDTH) * $dbu / 2)}]
 
 register_region $block sample_ports $::env(TOP_SAMPLE_REGISTERS) \
-    [list [$die xMin] $bottom [expr {[$die xMin] + $depth}] $top]
+    [list [$die xMin] $bottom [expr {[$die xMin] + $sample_depth}] $top]
 register_region $block decision_ports $::env(TOP_DECISION_REGISTERS) \
     [list [expr {[$die xMax] - $depth}] $bottom [$die xMax] $top]
 register_region $block mid_spine $::env(TOP_CENTRE_REGISTERS) \

@@ -8,22 +8,38 @@ TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/dfse.v
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/dfse/base
 TOP_REPORTS := $(TOP_BUILD)/reports
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 
 # Tile views
-# The tile's own flow writes these, and the top is timed with the tile's slow-corner Liberty. Where
-# the tile's flow is included, its views are made first.
-TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/views
+# The top works on its own copy of the tile's hand-off views, so that a rerun of the tile does not
+# change a top run half way. The copy is made where it is missing, and top-tile-views renews it.
+TILE_HANDOFF ?= $(PROJECT_ROOT)/build/tile/views
+TILE_VIEWS ?= $(TOP_BUILD)/tile_views
+TILE_VIEW_FILES = dfse_tile.lef dfse_tile.gds dfse_tile.v dfse_tile_SS.lib dfse_tile_TT.lib dfse_tile_FF.lib \
+    dfse_tile_SS.spef dfse_tile_FF.spef
 TILE_LEF ?= $(TILE_VIEWS)/dfse_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/dfse_tile_SS.lib
+TILE_LIB_FF ?= $(TILE_VIEWS)/dfse_tile_FF.lib
+TILE_GDS ?= $(TILE_VIEWS)/dfse_tile.gds
+
+$(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES)):
+	mkdir -p $(TILE_VIEWS)
+	cp -p $(TILE_HANDOFF)/$(notdir $@) $@
+
 ifdef TILE_BUILD
-$(TILE_VIEWS)/dfse_tile.lef $(TILE_VIEWS)/dfse_tile_SS.lib: $(TILE_BUILD)/views.done
+$(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES)): | $(TILE_BUILD)/views.done
 endif
 
-TOP_FLOW = $(LAYOUT_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
-    WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+.PHONY: top-tile-views
+top-tile-views:
+	mkdir -p $(TILE_VIEWS)
+	cp -p $(addprefix $(TILE_HANDOFF)/,$(TILE_VIEW_FILES)) $(TILE_VIEWS)/
 
-.PHONY: top-synth top-floorplan top-place top-check-floorplan
+TOP_FLOW = $(LAYOUT_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+    WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+    TILE_LIB_FF=$(TILE_LIB_FF) TILE_GDS=$(TILE_GDS)
+
+.PHONY: top-synth top-floorplan top-place top-image top-check-floorplan
 
 # Synthesis
 # The tile is a black box with its Liberty timing, so the netlist holds the spine alone.
@@ -38,9 +54,10 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(TILE_LEF) tools/synth.tcl to
 # Floorplan: tiles, pins, spine rows, taps and the power grid
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) flow/top/config.mk \
     flow/top/outline.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl \
-    flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/rc.tcl flow/scripts/rc.tcl
+    flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/rc.tcl flow/scripts/rc.tcl flow/scripts/scan_replace.tcl \
+    flow/scripts/scan_common.tcl
 
-$(TOP_BUILD)/floorplan.done: $(TOP_FLOORPLAN_INPUTS)
+$(TOP_BUILD)/floorplan.done: $(TOP_FLOORPLAN_INPUTS) $(TILE_LIB_FF) $(TILE_GDS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -51,8 +68,8 @@ top-floorplan: $(TOP_BUILD)/floorplan.done
 
 # Placement, its slow-corner timing and pictures
 $(TOP_BUILD)/place.done: TOOL_THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done flow/top/regions.tcl flow/top/report_place.tcl \
-    flow/top/image.tcl
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done flow/top/regions.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/region_members.tcl \
+    flow/top/report_place.tcl flow/top/image.tcl
 	$(TOP_FLOW) do-place
 	mkdir -p $(TOP_REPORTS)
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(TOP_REPORTS) \
@@ -67,7 +84,18 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done flow/top/regions.tcl flow/t
 
 top-place: $(TOP_BUILD)/place.done
 
+# Picture of the placed top for the documents
+TOP_IMAGE := doc/images/dfse_placed.png
+
+top-image: $(TOP_BUILD)/place.done flow/top/image.tcl
+	TOP_IMAGE_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_BUILD)/dfse_placed.def \
+	TOP_IMAGE=$(TOP_BUILD)/dfse_placed.png TOP_IMAGE_SMALL=$(TOP_IMAGE) \
+	TOP_IMAGE_WEST=$(TOP_BUILD)/dfse_placed_west.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/top/image.tcl > $(TOP_REPORTS)/image_doc.log 2>&1 || { tail -20 $(TOP_REPORTS)/image_doc.log; exit 1; }
+	ls -l $(TOP_IMAGE)
+
 # Floorplan targets of the placed top
 top-check-floorplan: $(TOP_BUILD)/place.done
 	$(PYTHON) scripts/check_top_floorplan.py $(TOP_BUILD)/dfse_placed.def --tile-lef $(TILE_LEF) \
 	    --settings flow/top/config.mk
+
