@@ -651,10 +651,12 @@ module dfse_tb;
     if (pending > 0)
       fail($sformatf("%0d AXI operations did not complete", pending));
 
-    if (latency_count > 0)
+    if (latency_count > 0) begin
+      $display("latency measured after %0d resets", latency_count);
       $display("FIGURE latency_cycles %0d", latency_max);
-    else
+    end else begin
       fail("no latency measured: no valid decision word followed a reset");
+    end
 
     if (is_workload != 0) begin
       if (valid_words > 1)
