@@ -143,4 +143,5 @@ Not covered
 * The scan ports are held inactive. Scan is covered by the shift simulation.
 * Every run is at the nominal period. The clock ratio is fixed by the design.
 * The tile testbench has no valid signal to follow, so its latency is only checked through the
-  model's words.
+  model's words. Its cases follow the spine's timing, so no strobe or marker comes while ``rst``
+  is high or at the first edge after it.
