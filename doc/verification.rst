@@ -103,8 +103,8 @@ edge of the case, so the same expected edges still hold:
   (even operations) or ``s_axi_wvalid`` (odd ones) a cycle early. A slave that answered one valid
   alone would complete the handshake two edges early.
 * An odd operation holds ``s_axi_bready`` or ``s_axi_rready`` low at the first edge of its response,
-  where the next operation of the channel starts no earlier than that. The response must stay, and
-  stay unchanged, until it is taken.
+  when the next operation of the channel starts no earlier than the edge after it. The response
+  must stay, and stay unchanged, until it is taken.
 * When the next operation is due at the edge after a held response, its request goes up while the
   response is still pending. The slave must not answer it before the response is taken.
 
