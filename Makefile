@@ -41,9 +41,12 @@ PLACE_VIEWS := $(TILE_BUILD)/place_views
 
 $(PLACE_VIEWS)/dfse_tile_SS.lib: $(TILE_BUILD)/place.done flow/scripts/write_place_views.tcl
 	mkdir -p $(PLACE_VIEWS)
-	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_SDC=$(TILE_SDC) TILE_VIEWS_DIR=$(PLACE_VIEWS) \
-	TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' PLATFORM_DIR=$(ASAP7_DIR) \
-	$(call layout_script,flow/scripts/write_place_views.tcl,$(PLACE_VIEWS)/views.log)
+	for corner in FF TT SS; do \
+	    export TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner \
+	        TILE_VIEWS_DIR=$(PLACE_VIEWS) TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' TILE_LIBS_TT='$(ASAP7_TYPICAL_LIBS)' \
+	        TILE_LIBS_FF='$(ASAP7_FAST_LIBS)' PLATFORM_DIR=$(ASAP7_DIR); \
+	    $(call layout_script,flow/scripts/write_place_views.tcl,$(PLACE_VIEWS)/views_$${corner}.log); \
+	done
 
 tile-place-views: $(PLACE_VIEWS)/dfse_tile_SS.lib
 

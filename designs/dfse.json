@@ -67,7 +67,8 @@
       "+case=full_swing",
       "+case=extremes",
       "+case=ties",
-      "+case=registers"
+      "+case=registers",
+      "+case=registers +axi_stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,7 @@
-# Early views of the placed tile at SS: LEF and Liberty on estimated wires, for the top's early checks
+# Early views of the placed tile at one corner, on estimated wires, for the top's early checks
 
-foreach library $::env(TILE_LIBS_SS) { read_liberty $library }
+set corner $::env(TILE_CORNER)
+foreach library $::env(TILE_LIBS_$corner) { read_liberty $library }
 read_db $::env(TILE_DB)
 
 # Ideal clock and placement wires: these views stand in only until the routed tile's exist.
@@ -10,5 +11,7 @@ source [file join [file dirname [info script]] rc.tcl]
 estimate_parasitics -placement
 
 set views $::env(TILE_VIEWS_DIR)
-write_timing_model -library_name dfse_tile_SS $views/dfse_tile_SS.lib
-write_abstract_lef -bloat_occupied_layers $views/dfse_tile.lef
+write_timing_model -library_name dfse_tile_$corner $views/dfse_tile_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/dfse_tile.lef
+}
