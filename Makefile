@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 
-.PHONY: help ci tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
+.PHONY: help ci ci-layout signoff-function-tile signoff-function-top tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
 
 help:
 	@echo "make ci            what CI runs: model checks, bench, tile placement, equivalence, early sign-off"
@@ -27,11 +27,15 @@ cases:
 # Sign-off runs, each into its own folder
 SIGNOFF ?= signoff
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
-signoff-function:
+signoff-function: signoff-function-tile signoff-function-top
+
+signoff-function-tile:
 	$(SIGNOFF) run signoff/dfse_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function_tile
+
+signoff-function-top:
 	$(SIGNOFF) run signoff/dfse.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function_top
 
@@ -65,4 +69,12 @@ signoff-top: top-final
 
 signoff: signoff-tile signoff-top
 
-ci: model-test signoff-function tile-place tile-check-floorplan tile-eqcheck signoff-early
+# CI: the two function runs and the tile's layout steps go side by side
+ci: model-test
+	$(MAKE) --no-print-directory -j 3 signoff-function-tile signoff-function-top ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory tile-place
+	$(MAKE) --no-print-directory tile-check-floorplan
+	$(MAKE) --no-print-directory tile-eqcheck
+	$(MAKE) --no-print-directory signoff-early
