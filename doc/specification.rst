@@ -143,24 +143,30 @@ Engine
 ------
 
 An engine holds a window buffer, the per-survivor branch metric unit, the add-compare-select and the
-survivor memory. The window buffer holds the ``W`` samples of the window (``W × 6`` bits), written
-from the tile's input register in at most two cycles and read by a ``W``-to-1 multiplexer.
+survivor memory. The window buffer holds the window's samples, written from the tile's input
+register in at most two cycles and read by a multiplexer one cycle ahead of their use. The first
+three samples are taken straight from the input register, so the buffer holds ``W − 3`` of them.
 
 The trellis step is a one-cycle loop, and it is the hardest path in the design. The only term of the
 expected sample that depends on the decision just made is the survivor's history. So one step ahead
 we form, for each state ``s`` and each of its four candidate predecessors ``p``, the error
 ``e(s, p) = 4·y(k+1) − α·L(s) − I(p)`` with
-``I(p) = h2·L(p) + h3·X3(p) + h4·X4(p) + h5·X5(p)``, taken from the registered three-symbol history
-of the survivor that ends in ``p``. From each error come the four saturated metrics
-``|e − 16·L(a)|``, which is 64 branch metrics a step. The decision of step ``k`` then selects the
-sixteen that belong to the chosen predecessors into registers, together with the path metrics and
-the short histories. The loop holds only the path-metric add, the four-way compare and these selects.
-Warm-up steps mask the history coefficients that reach before the window's start.
+``I(p) = h2·L(p) + h3·X3(p) + h4·X4(p) + h5·X5(p)`` for the survivor that ends in ``p``. From each
+error come the four saturated metrics ``|e − 16·L(a)|``, which is 64 branch metrics a step. The
+decision of step ``k`` then selects the sixteen that belong to the chosen predecessors into
+registers, together with the path metrics and the survivors' post-cursor sums.
+
+The post-cursor part ``h3·X3 + h4·X4 + h5·X5`` of each survivor is formed one step earlier and
+registered as a sum, rather than kept as three symbols and added in the error path. This takes a
+multiple select and a carry-save level out of the branch-metric path, and at ``O = 18`` it gave
+69,700 cells and −65 ps of slack before repair, against 88,900 cells and −405 ps for three
+registered symbols. The loop holds only the path-metric add, the four-way compare and these
+selects. Warm-up steps mask the coefficients whose symbols lie before the window's start.
 
 The survivor memory is a register exchange. The ``K`` kept symbols sit at fixed positions, and each
 position is clock-gated until the step that writes it and after the window's last step. The wide
 exchange uses the decision registered one cycle later, so only the path metrics, the selected branch
-metrics and the three-symbol histories load the decision in the loop. The last exchange is folded
+metrics and the post-cursor sums load the decision in the loop. The last exchange is folded
 into the result select, which picks the survivor of the least final metric into the engine's result
 register.
 
