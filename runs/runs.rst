@@ -13,6 +13,8 @@ tile 1b 38177de   detailed route +16.5    0        +8.6     0         0     9,18
 tile 1c 38177de   sign-off quick +23.9†   0        +6.5†    0         0     9,183     002-tile-scan-out-buffers.rst
 tile 2  a3888b8   GDS, views     +16.8    0        +5.7     0         0     9,224     002-tile-scan-out-buffers.rst
 tile 2q a3888b8   sign-off quick +23.8†   0        +7.6†    0         0     9,224     002-tile-scan-out-buffers.rst
+tile 3a a3888b8   sign-off       +23.8†   0        +7.6†    0         0     9,224     003-tile-signoff.rst
+tile 3b 8427d82   sign-off       +23.8†   0        +7.6†    0         0     9,224     003-tile-signoff.rst
 ======= ========= ============== ======== ======== ======== ========= ===== ========= ====================================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
