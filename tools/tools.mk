@@ -85,3 +85,12 @@ endef
 TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 20 -apply_ndr none
 TOP_LAYOUT_TOOL_SETTINGS = 'CTS_ARGS=$(TOP_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(TILE_ROUTE_ECO) \
     ROUTE_ECO_HOLD_MARGIN=$(TILE_ROUTE_ECO_HOLD_MARGIN)
+
+# Simulation of the project's own checks
+# $(call simulate,FOLDER,FILES,TOP,LOG): a four-state run of the file list FILES inside FOLDER. It
+# fails on an error or a failed assertion, and shows the end of its log.
+SIMULATE_THREADS ?= 3
+define simulate
+	cd $(1) && $(POPPY) sim -f $(2) --top $(3) --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS) \
+	    > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
