@@ -128,6 +128,82 @@ In the workload run the testbench counts the valid output words and the edges fr
 last of them, both included, and prints ``FIGURE symbols_per_cycle X`` with X the count times 100
 over the edges. A gapless stream gives exactly 100.0.
 
+Scan shift and reset checks
+---------------------------
+
+Three checks of our own cover what sign-off leaves to the project. They run with ``make
+check-scan-tile``, ``make check-scan-top`` and ``make check-xprop``, build under ``build/checks``, and
+use cell models that ``scripts/liberty_models.py`` writes from the kit's Liberty functions (the
+clock gate from its kind, since Liberty gives it as a state table).
+
+The scan shift simulation (``scripts/scan_shift.py``) first traces every chain in the netlist, from
+``scan_in[c]`` through buffers, inverters, scan flops and, at the top, the tiles' own chains, to
+``scan_out[c]``. A fork, a dead end, a chain that ends on another chain's output or a scan flop on no
+chain stops it there. It then writes a bench that holds ``scan_en`` at 1 and the resets asserted,
+clocks the netlist at 100 MHz from an unknown start, and shifts into every chain its own stream: 64
+alternating bits, a walking one and pseudo-random bits. The chain passes when its scan output shows
+exactly that stream after the traced number of cycles, with the traced inversion, and is unknown
+until then. The top runs flat, the spine's netlist with sixteen copies of the tile's (about 1.1
+million cells). Its simulation of 4,309 cycles took 10 s, and the whole target 30 s.
+
+=========================== ========= ========================================= ================
+Netlist                     Chains    Flops per chain                           Result
+=========================== ========= ========================================= ================
+Tile, routed                8         995 (chain 0, inverting), 996 (chains     pass
+                                      1 to 7); 7,967 in all
+Top, placed and stitched    32 + 1    4,026 to 4,053 (chains 0 to 31: 46 to 69  pass
+                                      spine flops and four tile chains);
+                                      128 (chain 32, ``axi_clk``); 129,371
+                                      in all
+=========================== ========= ========================================= ================
+
+Chains 7, 9, 11, 13, 15, 17 to 19 and 21 to 23 invert at the top, because their flop count is odd.
+Until the top's final netlist exists, ``check-scan-top`` takes the netlist written after placement,
+whose chains were stitched after global placement but carry no hold buffers yet.
+
+The four-state reset check (``tb/dfse_xcheck_tb.sv``) starts ``dfse`` from unknown values with both
+resets asserted, releases them at edge 12, and runs 640 ``clk`` edges of traffic: sample words in
+random valid runs (unknown data while ``smp_valid`` is low), 86 writes and 88 reads with random
+``s_axi_bready`` and ``s_axi_rready``, a core reset alone from edge 240 and an AXI reset alone from
+edge 400. Payloads are unknown whenever their valid is low. From edge 5 (``a + 5`` of the interface
+description) ``dec_valid`` and ``dec_data`` must be known, and ``scan_out`` with them since the
+interface gives it no edge of its own. From ``axi_clk`` edge 3
+(``b + 3``) every AXI ready, valid and response output must be known, and ``s_axi_rdata`` while
+``s_axi_rvalid`` is high. A run with too little traffic fails as well.
+
+==================================================== =========================================
+Design under test                                    Result
+==================================================== =========================================
+RTL                                                  pass
+Spine RTL with the tile's synthesized netlist        pass
+Spine RTL with the tile's routed netlist             fail: ``scan_out`` unknown from edge 5 to 51
+==================================================== =========================================
+
+The routed tile fails on ``scan_out`` alone, and this miss stays listed. In functional mode a scan
+output shows the last flop of its chain, and six of the tile's eight chains end on datapath flops
+without a reset (the input register, a window buffer and a survivor memory). They become known only
+once the tile has read its first words, 40 edges after the release. The RTL and the synthesized
+netlist tie ``scan_out`` low, so they pass. Either every chain must end on a flop with a reset, such
+as the tile's output register, or the scan output buffer must be gated by ``scan_en``.
+
+Each check was seen to fail on a bad input, made outside ``rtl/`` and ``build/tile``:
+
+* A copy of the tile's netlist with one scan flop's ``SE`` tied low. The trace passes, and the
+  simulation finds chain 0's pattern at no delay (``FAIL: pattern not found at scan_out``).
+* A copy with that flop's ``SI`` tied low. The trace stops at the flop before it
+  (``chain 0 has 0 successors``).
+* A copy of the RTL whose valid delay line has no reset. ``dec_valid`` is unknown from edge 5, and
+  the run ends with ``XCHECK FAIL``.
+
+These checks leave out:
+
+* Capture. The shift simulation proves each chain's connection, length and inversion, not the order
+  of its flops, and runs without delays, so hold in shift mode is left to static timing.
+* Both clocks run in step at 100 MHz in shift mode, so a skew between ``clk`` and ``axi_clk`` is
+  not seen.
+* The spine's own netlist is never run in four states. The reset check runs it as RTL, whose
+  ``if`` statements treat an unknown condition as false.
+
 Not covered
 -----------
 
