@@ -166,10 +166,10 @@ resets asserted, releases them at edge 12, and runs 640 ``clk`` edges of traffic
 random valid runs (unknown data while ``smp_valid`` is low), 86 writes and 88 reads with random
 ``s_axi_bready`` and ``s_axi_rready``, a core reset alone from edge 240 and an AXI reset alone from
 edge 400. Payloads are unknown whenever their valid is low. From edge 5 (``a + 5`` of the interface
-description) ``dec_valid`` and ``dec_data`` must be known, and ``scan_out`` with them since the
-interface gives it no edge of its own. From ``axi_clk`` edge 3
-(``b + 3``) every AXI ready, valid and response output must be known, and ``s_axi_rdata`` while
-``s_axi_rvalid`` is high. A run with too little traffic fails as well.
+description) ``dec_valid`` and ``dec_data`` must be known, and ``scan_out`` with them, since the
+interface gives it no edge of its own. From ``axi_clk`` edge 3 (``b + 3``) every AXI ready, valid
+and response output must be known, and ``s_axi_rdata`` while ``s_axi_rvalid`` is high. A run with
+too little traffic fails as well.
 
 ==================================================== =========================================
 Design under test                                    Result
