@@ -163,7 +163,7 @@ whose chains were stitched after global placement but carry no hold buffers yet.
 
 The four-state reset check (``tb/dfse_xcheck_tb.sv``) starts ``dfse`` from unknown values with both
 resets asserted, releases them at edge 12, and runs 640 ``clk`` edges of traffic: sample words in
-random valid runs (unknown data while ``smp_valid`` is low), 86 writes and 88 reads with random
+random valid runs (unknown data while ``smp_valid`` is low), 86 writes and 87 reads with random
 ``s_axi_bready`` and ``s_axi_rready``, a core reset alone from edge 240 and an AXI reset alone from
 edge 400. Payloads are unknown whenever their valid is low. From edge 5 (``a + 5`` of the interface
 description) ``dec_valid`` and ``dec_data`` must be known, and ``scan_out`` with them, since the
@@ -176,15 +176,24 @@ Design under test                                    Result
 ==================================================== =========================================
 RTL                                                  pass
 Spine RTL with the tile's synthesized netlist        pass
-Spine RTL with the tile's routed netlist             fail: ``scan_out`` unknown from edge 5 to 51
+Spine RTL with the tile's routed netlist             fail: ``scan_out`` unknown at edges 5 to 51
+Top's placed netlist with sixteen routed tiles       fail: ``scan_out`` unknown at edges 5 to 51
 ==================================================== =========================================
+
+Random choices are seeded and drawn every cycle, so every form gets the same stimulus as long as
+it behaves like the RTL. All four gave the same 242 valid decision words. The top's netlist
+completed one write and one read fewer, because the RTL's slave answered a request at edge 4 of the
+unknown start, before the AXI reset had acted, where the netlist's readies were still unknown.
+Everything after that edge matched. The whole target takes about 75 s, of which the flat top's
+simulation is 8 s.
 
 The routed tile fails on ``scan_out`` alone, and this miss stays listed. In functional mode a scan
 output shows the last flop of its chain, and six of the tile's eight chains end on datapath flops
 without a reset (the input register, a window buffer and a survivor memory). They become known only
-once the tile has read its first words, 40 edges after the release. The RTL and the synthesized
-netlist tie ``scan_out`` low, so they pass. Either every chain must end on a flop with a reset, such
-as the tile's output register, or the scan output buffer must be gated by ``scan_en``.
+once the tile has read its first words, 40 edges after the release. At the top, ``scan_out[32]``
+also stays unknown up to edge 18, since chain 32 ends on an AXI-domain flop. The RTL and the
+synthesized netlist tie ``scan_out`` low, so they pass. Either every chain must end on a flop with a
+reset, such as the tile's output register, or the scan output buffer must be gated by ``scan_en``.
 
 Each check was seen to fail on a bad input, made outside ``rtl/`` and ``build/tile``:
 
@@ -201,8 +210,8 @@ These checks leave out:
   of its flops, and runs without delays, so hold in shift mode is left to static timing.
 * Both clocks run in step at 100 MHz in shift mode, so a skew between ``clk`` and ``axi_clk`` is
   not seen.
-* The spine's own netlist is never run in four states. The reset check runs it as RTL, whose
-  ``if`` statements treat an unknown condition as false.
+* The spine's netlist runs in four states only as placed, before its clock tree and hold buffers.
+  The RTL's ``if`` statements treat an unknown condition as false, which the netlist forms do not.
 
 Not covered
 -----------

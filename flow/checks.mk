@@ -3,7 +3,8 @@
 CHECKS_BUILD ?= $(abspath build/checks)
 CHECK_LIBS = $(ASAP7_SLOW_LIBS)
 
-.PHONY: check-scan-tile check-scan-top check-xprop check-xprop-rtl check-xprop-synth check-xprop-routed
+.PHONY: check-scan-tile check-scan-top check-xprop check-xprop-rtl check-xprop-synth check-xprop-routed \
+    check-xprop-top
 
 # $(call need_file,FILE,TARGET): stops with the target that makes FILE when it is missing
 define need_file
@@ -40,8 +41,9 @@ check-scan-top:
 	    --clock clk axi_clk --hold rst_n=0 axi_rst_n=0)
 
 # Four-state reset check
-# The same bench runs on the RTL, and on the spine's RTL with the tile's synthesized and routed
-# netlists, whose cells are modelled from their Liberty functions.
+# The same bench runs on the RTL, on the spine's RTL with the tile's synthesized and routed netlists,
+# and on the top's netlist with sixteen routed tiles. Netlist cells are modelled from their Liberty
+# functions.
 XCHECK_RTL_DIR ?= rtl
 XCHECK_RTL = $(abspath $(XCHECK_RTL_DIR)/dfse_tile_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv))))
 XCHECK_SPINE = $(filter-out %/dfse_tile.sv,$(XCHECK_RTL))
@@ -56,24 +58,29 @@ define xcheck
 	grep -E '^(edge|[0-9]+ edges|XCHECK)' $(1)/sim.log
 endef
 
-# $(call xcheck_netlist,FOLDER,NETLIST): the tile's netlist inside the spine's RTL
-# The spine's clock gate cell is modelled with the netlist's cells, since a netlist may use it too.
+# $(call xcheck_netlist,FOLDER,NETLISTS,RTL): netlists, and the RTL of what they leave out
+# The spine's clock gate cell is modelled with the netlists' cells, since a netlist may use it too.
 define xcheck_netlist
 	mkdir -p $(1)
 	$(PYTHON) scripts/liberty_models.py --liberty $(CHECK_LIBS) --cells ICGx1_ASAP7_75t_L --netlist $(2) \
 	    -o $(1)/cells.v
-	$(call xcheck,$(1),$(1)/cells.v $(XCHECK_SPINE) $(2))
+	$(call xcheck,$(1),$(1)/cells.v $(3) $(2))
 endef
 
-check-xprop: check-xprop-rtl check-xprop-synth check-xprop-routed
+check-xprop: check-xprop-rtl check-xprop-synth check-xprop-routed check-xprop-top
 
 check-xprop-rtl:
 	$(call xcheck,$(CHECKS_BUILD)/xcheck_rtl,$(XCHECK_RTL) $(abspath tb/cells/ICGx1_ASAP7_75t_L.sv))
 
 check-xprop-synth:
 	$(call need_file,$(XCHECK_SYNTH_NETLIST),tile-synth)
-	$(call xcheck_netlist,$(CHECKS_BUILD)/xcheck_synth,$(XCHECK_SYNTH_NETLIST))
+	$(call xcheck_netlist,$(CHECKS_BUILD)/xcheck_synth,$(XCHECK_SYNTH_NETLIST),$(XCHECK_SPINE))
 
 check-xprop-routed:
 	$(call need_file,$(XCHECK_ROUTED_NETLIST),tile-views)
-	$(call xcheck_netlist,$(CHECKS_BUILD)/xcheck_routed,$(XCHECK_ROUTED_NETLIST))
+	$(call xcheck_netlist,$(CHECKS_BUILD)/xcheck_routed,$(XCHECK_ROUTED_NETLIST),$(XCHECK_SPINE))
+
+check-xprop-top:
+	$(call need_file,$(SCAN_TOP_NETLIST),top-place)
+	$(call need_file,$(SCAN_TOP_TILE_NETLIST),top-tile-views)
+	$(call xcheck_netlist,$(CHECKS_BUILD)/xcheck_top,$(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST),)

@@ -285,12 +285,15 @@ def write_models(cells, path, generator):
             handle.write(write_model(cells[name]) + "\n\n")
 
 
-def netlist_masters(path):
-    """Cells a flat netlist instantiates, less the modules it defines."""
-    with open(path) as handle:
-        text = handle.read()
-    defined = set(re.findall(r"^\s*module\s+(\w+)", text, flags=re.M))
-    used = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, flags=re.M))
+def netlist_masters(paths):
+    """Cells that gate netlists instantiate, less the modules they define."""
+    defined = set()
+    used = set()
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        defined |= set(re.findall(r"^\s*module\s+(\w+)", text, flags=re.M))
+        used |= set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, flags=re.M))
     return used - defined - {"module", "assign", "input", "output", "wire"}
 
 
@@ -301,9 +304,7 @@ def main():
     parser.add_argument("--netlist", nargs="*", default=[], help="model every cell these netlists use")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
-    wanted = set(args.cells)
-    for path in args.netlist:
-        wanted |= netlist_masters(path)
+    wanted = set(args.cells) | netlist_masters(args.netlist)
     cells = read_cells(args.liberty, wanted)
     missing = sorted(wanted - set(cells))
     if missing:

@@ -174,8 +174,13 @@ module dfse_xcheck_tb;
   logic read_pending = 1'b0;
   logic write_done;
   logic read_done;
+  logic start_write;
+  logic start_read;
 
+  // Random choices are seeded and drawn every cycle, so that a design that behaves like the RTL gets
+  // the same stimulus
   initial begin
+    process::self().srandom(1);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     smp_valid = 1'b0;
@@ -256,7 +261,9 @@ module dfse_xcheck_tb;
           report(n, "no read response");
           read_pending = 1'b0;
         end
-        if (!s_axi_awvalid && !write_pending && $urandom_range(3) != 0) begin
+        start_write = $urandom_range(3) != 0;
+        start_read = $urandom_range(3) != 0;
+        if (!s_axi_awvalid && !write_pending && start_write) begin
           s_axi_awvalid = 1'b1;
           s_axi_wvalid = 1'b1;
           s_axi_awaddr = writes[write_index].address;
@@ -264,7 +271,7 @@ module dfse_xcheck_tb;
           s_axi_wstrb = writes[write_index].strobe;
           write_index = (write_index + 1) % $size(writes);
         end
-        if (!s_axi_arvalid && !read_pending && $urandom_range(3) != 0) begin
+        if (!s_axi_arvalid && !read_pending && start_read) begin
           s_axi_arvalid = 1'b1;
           s_axi_araddr = reads[read_index];
           read_index = (read_index + 1) % $size(reads);
