@@ -1,4 +1,4 @@
-# Clock balance and timing repair behind the tree
+# Clock balance against the tiles
 # A tile's registers are clocked its own insertion delay after its clock pin (the tile Liberty's
 # clock tree path), so every spine leaf is delayed by a chain of buffers at its driver until its
 # registers' mean arrival equals that of the tiles' registers. axi_clk's leaf is then delayed to the
@@ -109,34 +109,48 @@ proc remove_delay {driver count} {
         $input connect $from
     }
 }
-set ::delay_count 0
 
 # Rounds of measure and delay
-# The first round adds buffers for the shortfall at the nominal step; later rounds take the step
-# that the leaf's own chain gave, and add or remove buffers until the leaf is within half a step.
+# The first round adds or removes buffers for the whole difference at the nominal step; later rounds
+# take the step that the leaf's own chain changes gave, until the leaf lies within half a step of the
+# target. A chain that an earlier stage built is found by its names. On global routes every round
+# is routed again before it is measured.
 set leaves {}
 foreach inst [$::block getInsts] {
-    if {[string match clk_leaf_* [$inst getName]]} {
-        lappend leaves $inst
-        set ::delay_chain([$inst getName]) {}
+    if {![regexp {^clk_leaf_[a-z0-9]+$} [$inst getName]]} { continue }
+    lappend leaves $inst
+    set chain {}
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match [$inst getName]_delay* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
+    set ::delay_chain([$inst getName]) $chain
+}
+set ::delay_count 0
+foreach inst [$::block getInsts] {
+    if {[regexp {^clk_leaf_\w+_delay(\d+)$} [$inst getName] -> index]} { set ::delay_count [expr {max($::delay_count, $index)}] }
 }
 array set step {}
-array set start {}
+array set first_arrival {}
+array set first_chain {}
 for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$::balance_parasitics
     set target [tile_target]
     set changed 0
+    if {$::balance_parasitics eq "global_routing"} { global_route -start_incremental }
     foreach leaf $leaves {
         set name [$leaf getName]
         set pins [register_clock_pins [[$leaf findITerm Y] getNet]]
         set arrival [mean_arrival $pins]
         set chain [llength $::delay_chain($name)]
         if {$round == 1} {
-            set start($name) $arrival
+            set first_arrival($name) $arrival
+            set first_chain($name) $chain
             set step($name) $::env(TOP_CLOCK_DELAY_STEP)
-        } elseif {$chain > 0} {
-            set step($name) [expr {max(5.0, ($arrival - $start($name)) / $chain)}]
+        } elseif {$chain != $first_chain($name)} {
+            set measured [expr {($arrival - $first_arrival($name)) / ($chain - $first_chain($name))}]
+            if {$measured > 5.0} { set step($name) $measured }
         }
         set count [expr {int(floor(($target - $arrival) / $step($name) + 0.5))}]
         utl::info FLW 961 [format "clock round %d: %s %d registers, mean %.1f ps, target %.1f ps, chain %d, step %.1f ps, change %+d" \
@@ -149,17 +163,11 @@ for {set round 1} {$round <= 4} {incr round} {
             set changed 1
         }
     }
+    if {$changed} {
+        global_connect
+        detailed_placement
+    }
+    if {$::balance_parasitics eq "global_routing"} { global_route -end_incremental }
     if {!$changed} { break }
-    global_connect
-    detailed_placement
 }
-
-# Timing repair against the tree
-# Port budgets count from the registers' mean clock arrival, which exists only now, so the
-# constraints are read again before repair.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
+estimate_parasitics -$::balance_parasitics

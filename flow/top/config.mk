@@ -74,3 +74,37 @@ export TOP_CENTRE_REGION_WIDTH = 60
 export TOP_CENTRE_REGISTERS = u_mid_spine.* u_collect.* u_coef_path.* u_valid_delay.* u_scheduler.* \
     u_reset_release.* u_core_reset_sync.* u_axi_slave.* u_config_registers.* u_axi_reset_sync.*
 
+# Corners
+# Both corners from the clock tree on, with the tile's own Liberty of each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FF)
+
+# Clock tree
+# The trunk and the leaf drivers are placed by script before the tree builder finishes the leaves,
+# and the leaves are delayed to the tiles' insertion delay before repair. The tree builder's flags
+# come from the tool layer's TOP_CTS_ARGS.
+export PRE_CTS_TCL = $(TOP_HOME)/flow/top/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_HOME)/flow/top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export TOP_TILE_LIB = $(TILE_LIB)
+export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STEP = 18.5
+export TOP_CLOCK_REPEATER_DISTANCE = 120
+export TOP_CLOCK_CENTRE_WIDTH = 60
+export MIN_CLK_ROUTING_LAYER = M4
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOME)/flow/top/grt_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOME)/flow/top/grt_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Final database and GDS, with the tile's own GDS merged
+export ADDITIONAL_GDS = $(TILE_GDS)

@@ -35,11 +35,15 @@ top-tile-views:
 	mkdir -p $(TILE_VIEWS)
 	cp -p $(addprefix $(TILE_HANDOFF)/,$(TILE_VIEW_FILES)) $(TILE_VIEWS)/
 
-TOP_FLOW = $(LAYOUT_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
-    WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
-    TILE_LIB_FF=$(TILE_LIB_FF) TILE_GDS=$(TILE_GDS)
+# SLVT stays out of the top's layout. The spine is bound by its wires, and with SLVT barred the setup
+# repair after placement reached +51.9 ps at SS with 6% SLVT, against +65.5 ps with 24%.
+TOP_DONT_USE = $(LAYOUT_DONT_USE) *_ASAP7_75t_SL
 
-.PHONY: top-synth top-floorplan top-place top-image top-check-floorplan
+TOP_FLOW = $(LAYOUT_MAKE) 'DONT_USE_CELLS=$(TOP_DONT_USE)' NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+    WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+    TILE_LIB_FF=$(TILE_LIB_FF) TILE_GDS=$(TILE_GDS) $(TOP_LAYOUT_TOOL_SETTINGS)
+
+.PHONY: top-synth top-floorplan top-place top-image top-check-floorplan top-cts top-grt top-route top-final top-views
 
 # Synthesis
 # The tile is a black box with its Liberty timing, so the netlist holds the spine alone.
@@ -99,3 +103,81 @@ top-check-floorplan: $(TOP_BUILD)/place.done
 	$(PYTHON) scripts/check_top_floorplan.py $(TOP_BUILD)/dfse_placed.def --tile-lef $(TILE_LEF) \
 	    --settings flow/top/config.mk
 
+# Stage reports
+# $(call top_reports,DATABASE,PARASITICS,STAGE): timing and clock figures at SS and FF in both modes,
+# each in a session of its own with one corner loaded
+TOP_SHIFT_SDC := constraints/dfse_shift.sdc
+TOP_LIBS_SS = $(ASAP7_SLOW_LIBS) $(TILE_LIB)
+TOP_LIBS_FF = $(ASAP7_FAST_LIBS) $(TILE_LIB_FF)
+define top_reports
+	mkdir -p $(TOP_REPORTS)
+	for corner in SS FF; do \
+	    for mode in func shift; do \
+	        sdc=$(TOP_SDC); [ $$mode = shift ] && sdc=$(TOP_SHIFT_SDC); \
+	        export TOP_DB=$(1) TOP_SDC=$$sdc TOP_CORNER=$$corner TOP_MODE=$$mode TOP_PARASITICS=$(2) \
+	            TOP_REPORT=$(TOP_REPORTS)/$(3)_$${mode}_$${corner} TOP_LIBS_SS='$(TOP_LIBS_SS)' \
+	            TOP_LIBS_FF='$(TOP_LIBS_FF)' PLATFORM_DIR=$(ASAP7_DIR); \
+	        $(call layout_script,flow/top/report_timing.tcl,$(TOP_REPORTS)/$(3)_$${mode}_$${corner}.log); \
+	    done; \
+	done
+	cat $(TOP_REPORTS)/$(3)_*_[SF][SF].txt
+endef
+
+# Clock tree
+# Trunk and leaf drivers by script, leaves by the tree builder, the leaves delayed to the tiles'
+# insertion delay, then the port budgets read again and timing and hold repaired at both corners.
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl \
+    flow/top/report_timing.tcl
+	$(TOP_FLOW) do-cts
+	$(call top_reports,$(TOP_RESULTS)/4_cts.odb,placement,cts)
+	touch $@
+
+top-cts: $(TOP_BUILD)/cts.done
+
+# Global route
+# Congestion is judged here, before the detailed router starts: any overflow stops the build.
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done flow/top/grt_layers.tcl flow/top/grt_repair.tcl \
+    scripts/check_congestion.py
+	$(TOP_FLOW) do-5_1_grt
+	$(call top_reports,$(TOP_RESULTS)/5_1_grt.odb,global_routing,grt)
+	$(PYTHON) scripts/check_congestion.py $(TOP_BUILD)/orfs/logs/asap7/dfse/base/5_1_grt.log
+	touch $@
+
+top-grt: $(TOP_BUILD)/grt.done
+
+# Detailed route, fill cells and extracted wires
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/top/extract.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	TOP_DB=$(TOP_RESULTS)/5_route.odb TOP_SPEF=$(TOP_BUILD)/dfse_route.spef PLATFORM_DIR=$(ASAP7_DIR) \
+	$(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/route_extract.log)
+	$(call top_reports,$(TOP_RESULTS)/5_route.odb,$(TOP_BUILD)/dfse_route.spef,route)
+	touch $@
+
+top-route: $(TOP_BUILD)/route.done
+
+# Final database, DEF and netlist, GDS with the tile's GDS merged
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
+	$(TOP_FLOW) do-finish do-gds
+	touch $@
+
+top-final: $(TOP_BUILD)/final.done
+
+# Hand-off views
+# Each corner's Liberty is written in a session with that corner alone, since a session with several
+# gives every view the slow corner's clock-to-output. The SDC is read without its port driver.
+TOP_VIEWS := $(TOP_BUILD)/views
+
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done flow/top/write_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	for corner in SS TT FF; do \
+	    export TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_CORNER=$$corner TOP_VIEWS_DIR=$(TOP_VIEWS) \
+	        TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LIBS_TT='$(ASAP7_TYPICAL_LIBS) $(TILE_VIEWS)/dfse_tile_TT.lib' \
+	        TOP_LIBS_FF='$(TOP_LIBS_FF)' PLATFORM_DIR=$(ASAP7_DIR); \
+	    $(call layout_script,flow/top/write_views.tcl,$(TOP_VIEWS)/views_$${corner}.log); \
+	done
+	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS)/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dfse.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/dfse.def
+	touch $@
+
+top-views: $(TOP_BUILD)/views.done

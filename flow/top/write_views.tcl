@@ -1,0 +1,22 @@
+# Hand-off views of the routed top at one corner: Liberty, SPEF, and at SS the LEF and netlist
+
+set corner $::env(TOP_CORNER)
+foreach library $::env(TOP_LIBS_$corner) { read_liberty $library }
+read_db $::env(TOP_DB)
+
+# The timing model counts from the top's pins, so the SDC is read without the port driver.
+set ::env(TOP_VIEWS) 1
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] rc.tcl]
+set views $::env(TOP_VIEWS_DIR)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/dfse_$corner.spef
+read_spef $views/dfse_$corner.spef
+
+write_timing_model -library_name dfse_$corner $views/dfse_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/dfse.lef
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/dfse.v
+}
