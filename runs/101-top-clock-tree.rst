@@ -1,4 +1,4 @@
-Top run 004: clock tree
+Top run 101: clock tree
 =======================
 
 The top's tree is built in two parts. ``clock_trunk.tcl`` places the trunk: the ``clk`` pin feeds a
@@ -13,7 +13,7 @@ arrival of its registers equals that of the tiles' registers, which is the tile 
 the tile's insertion delay from its slow-corner Liberty (about 215 ps). The AXI leaf is delayed to
 the same arrival. The SDC is then read again and setup and hold are repaired at both corners.
 
-The first build (4a) put the clock gate's 600 registers into the centre group. The gate's delay
+The first build (101a) put the clock gate's 600 registers into the centre group. The gate's delay
 split that group in two, and the first round of delay used a step of 16 ps where a BUFx2 gave
 18.8 ps, so every leaf came out late (up to 92 ps for ``axi_clk``) with no way back:
 
@@ -35,11 +35,11 @@ settle it:
     clock round 3: clk_leaf_7 201 registers, mean 748.9 ps, target 739.6 ps, chain 8
     clock round 3: clk_leaf_axi 128 registers, mean 737.2 ps, target 739.6 ps, chain 24
 
-Build 4b also had SLVT at 26.7%, from the placement repair, which ran without the flow's list of
-barred cells (see run 003). Build 4c bars it.
+Build 101b also had SLVT at 26.7%, from the placement repair, which ran without the flow's list of
+barred cells (see run 100). Build 101c bars it.
 
 =============================== ============ ============ ============
-Figure (placement estimates)    4a           4b           4c
+Figure (placement estimates)    101a         101b         101c
 =============================== ============ ============ ============
 Setup WNS SS func (ps)          −48.8        +0.4         −0.3
 Hold WNS FF func (ps)           −51.3        +1.7         +0.0
