@@ -3,7 +3,9 @@
 PROJECT_ROOT := $(abspath .)
 TILE_BUILD ?= $(PROJECT_ROOT)/build/tile
 TILE_OVERLAP ?= 12
-TILE_RTL ?= $(sort $(wildcard rtl/*.sv))
+# The tile's own sources, as its design description lists them, so that a change of the spine
+# leaves the tile's stages alone
+TILE_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/dfse_tile.json'))['files']))")
 TILE_SDC := constraints/dfse_tile.sdc
 TILE_SYNTH := $(TILE_BUILD)/synth_o$(TILE_OVERLAP)
 TILE_NETLIST := $(TILE_SYNTH)/dfse_tile.v
