@@ -144,22 +144,23 @@ clocks the netlist at 100 MHz from an unknown start, and shifts into every chain
 alternating bits, a walking one and pseudo-random bits. The chain passes when its scan output shows
 exactly that stream after the traced number of cycles, with the traced inversion, and is unknown
 until then. The top runs flat, the spine's netlist with sixteen copies of the tile's (about 1.1
-million cells). Its simulation of 4,309 cycles took 10 s, and the whole target 30 s.
+million cells). On the routed top the whole target took 45 s, of which the simulation of 4,309
+cycles took about 10 s.
 
 =========================== ========= ========================================= ================
 Netlist                     Chains    Flops per chain                           Result
 =========================== ========= ========================================= ================
 Tile, routed                8         995 (chain 0, inverting), 996 (chains     pass
                                       1 to 7); 7,967 in all
-Top, placed and stitched    32 + 1    4,026 to 4,053 (chains 0 to 31: 46 to 69  pass
+Top, placed and routed      32 + 1    4,026 to 4,053 (chains 0 to 31: 46 to 69  pass
                                       spine flops and four tile chains);
                                       128 (chain 32, ``axi_clk``); 129,371
                                       in all
 =========================== ========= ========================================= ================
 
 Chains 7, 9, 11, 13, 15, 17 to 19 and 21 to 23 invert at the top, because their flop count is odd.
-Until the top's final netlist exists, ``check-scan-top`` takes the netlist written after placement,
-whose chains were stitched after global placement but carry no hold buffers yet.
+The placed netlist (stitched after global placement) and the final one gave the same figures. Until
+the top's final netlist exists, ``check-scan-top`` takes the placed one.
 
 The four-state reset check (``tb/dfse_xcheck_tb.sv``) starts ``dfse`` from unknown values with both
 resets asserted, releases them at edge 12, and runs 640 ``clk`` edges of traffic: sample words in
@@ -177,15 +178,15 @@ Design under test                                    Result
 RTL                                                  pass
 Spine RTL with the tile's synthesized netlist        pass
 Spine RTL with the tile's routed netlist             fail: ``scan_out`` unknown at edges 5 to 51
-Top's placed netlist with sixteen routed tiles       fail: ``scan_out`` unknown at edges 5 to 51
+Top's netlist with sixteen routed tiles              fail: ``scan_out`` unknown at edges 5 to 51
 ==================================================== =========================================
 
 Random choices are seeded and drawn every cycle, so every form gets the same stimulus as long as
 it behaves like the RTL. All four gave the same 242 valid decision words. The top's netlist
 completed one write and one read fewer, because the RTL's slave answered a request at edge 4 of the
 unknown start, before the AXI reset had acted, where the netlist's readies were still unknown.
-Everything after that edge matched. The whole target takes about 75 s, of which the flat top's
-simulation is 8 s.
+Everything after that edge matched. The top ran both as placed and as routed, with the same
+result. The whole target takes about 75 s, of which the flat top's simulation is 8 s.
 
 The routed tile fails on ``scan_out`` alone, and this miss stays listed. In functional mode a scan
 output shows the last flop of its chain, and six of the tile's eight chains end on datapath flops
@@ -210,8 +211,8 @@ These checks leave out:
   of its flops, and runs without delays, so hold in shift mode is left to static timing.
 * Both clocks run in step at 100 MHz in shift mode, so a skew between ``clk`` and ``axi_clk`` is
   not seen.
-* The spine's netlist runs in four states only as placed, before its clock tree and hold buffers.
-  The RTL's ``if`` statements treat an unknown condition as false, which the netlist forms do not.
+* The RTL's ``if`` statements treat an unknown condition as false, which the netlist forms do
+  not, so only those judge the design's own unknowns fully.
 
 Not covered
 -----------
