@@ -20,7 +20,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+case=tile_workload", "+case=tile_commit"]
+    "plusargs": ["+case=tile_workload", "+case=tile_commit", "+case=tile_patterns", "+case=tile_resets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dfse_model.py",

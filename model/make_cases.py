@@ -172,6 +172,86 @@ def random_set(rng, spread=16):
     return model.CoefficientSet(rng.randint(0, spread), *(rng.randint(-spread // 2, spread // 2) for _ in range(4)))
 
 
+# Windows that keep their survivors apart
+# With alpha = -16 - (h2 + h3 + h4 + h5), a symbol sequence and its copy one symbol lower (every +3
+# a +1, every +1 a -1, and so on) expect the same samples wherever every tap reaches inside the
+# window. Such a window keeps two or three survivors apart to its last step, with metrics that
+# differ only by what the first five steps give, so a branch metric one off, a tie broken the wrong
+# way or a wrong final state changes the kept decisions. The styles are laid on the stream's window
+# grid, so that every window of every engine gets them.
+
+def level_pair_set(rng, taps=(-3, -1, 1, 3)):
+    values = [rng.choice(taps) for _ in range(4)]
+    return model.CoefficientSet(-16 - sum(values), *values)
+
+
+def expected_samples(symbols, coefficients):
+    """Noise-free samples of a symbol list, from its sixth symbol on."""
+    samples = []
+    for position in range(5, len(symbols)):
+        value = model.expected_sample(symbols[position], symbols[position - 1],
+                                      tuple(symbols[position - lag] for lag in (2, 3, 4, 5)), coefficients)
+        samples.append(max(-32, min(31, round(value / 4))))
+    return samples
+
+
+def pattern(rng, geo, style, first_symbol, count):
+    """Coefficient set and count samples from stream symbol first_symbol on, for one style."""
+    end_residue = (geo.window - 1 - geo.warmup) % geo.kept
+    before_residue = (-geo.warmup - 1) % geo.kept
+
+    if style == "tied_random":
+        # odd taps, so that the post-cursor sums are odd
+        return level_pair_set(rng), [rng.randint(-8, 8) for _ in range(count)]
+
+    if style == "tied_high_end":
+        # Every window ends on +1 and holds a -3, so its copy one symbol higher ends on +3 and no
+        # copy lower fits. States 2 and 3 lead at the last step.
+        coefficients = level_pair_set(rng, (-1, 1))
+        symbols = [2 if position % geo.kept == end_residue else rng.choice((0, 1, 2))
+                   for position in range(first_symbol - 5, first_symbol + count)]
+        return coefficients, expected_samples(symbols, coefficients)
+
+    if style == "tied_high_start":
+        # Every window follows -1, -1, -1, -1, +3 and only h5 (or h4 and h5) is set. The first steps
+        # leave out the post-cursors of those symbols, which costs the copy one symbol lower a few
+        # units more than the best survivor, and that survivor leaves state 3.
+        coefficients = rng.choice((model.CoefficientSet(-18, 0, 0, 0, 2), model.CoefficientSet(-14, 0, 0, 0, -2),
+                                   model.CoefficientSet(-18, 0, 0, 1, 1)))
+        symbols = []
+        for position in range(first_symbol - 5, first_symbol + count):
+            offset = (position - before_residue) % geo.kept
+            symbols.append(3 if offset == 0 else 1 if offset >= geo.kept - 4 else rng.choice((1, 2, 3)))
+        return coefficients, expected_samples(symbols, coefficients)
+
+    if style == "levels":
+        # 1 - D with samples on the level grid, where sums into one state often tie
+        return model.CoefficientSet(-16, 0, 0, 0, 0), [rng.choice((-16, -8, 0, 8, 16)) for _ in range(count)]
+
+    if style == "uniform":
+        return model.CoefficientSet(*(rng.randint(-128, 127) for _ in range(5))), \
+            [rng.randint(-32, 31) for _ in range(count)]
+
+    if style == "extreme":
+        return model.CoefficientSet(*(rng.choice((-128, -127, 126, 127)) for _ in range(5))), \
+            [rng.choice((-32, -31, -1, 0, 30, 31)) for _ in range(count)]
+
+    raise ValueError(f"unknown style {style}")
+
+
+PATTERN_STYLES = ("tied_random", "tied_high_start", "tied_high_end", "levels", "tied_random", "tied_high_start",
+                  "uniform", "tied_high_end", "extreme", "tied_high_start")
+
+def survivors_apart(windows, geo):
+    """Windows whose four last survivors do not agree on the kept symbols."""
+    count = 0
+    for samples, coefficients in windows:
+        _, survivors = model.run_trellis(samples, coefficients)
+        kept = {tuple(survivor[geo.warmup:geo.warmup + geo.kept]) for survivor in survivors}
+        count += len(kept) > 1
+    return count
+
+
 # Top-level cases
 
 def case_workload(geo):
@@ -686,6 +766,28 @@ class TileRun:
         for later in range(edge, self.edges):
             self.smp_start[later] = 0
 
+    def stop_loads(self, edge):
+        for later in range(edge, self.edges):
+            self.coef_load[later] = 0
+
+    def patterns(self, start, end, word_minus_one, styles, shortest=64):
+        """Segments of the styles from edge start to end, each with a marker of its own set.
+
+        Markers stay at least the commit busy time apart, as the spine sends them.
+        """
+        edge = start
+        index = 0
+        while edge < end:
+            segment_end = min(end, edge + shortest + self.rng.randrange(0, 40))
+            first_symbol = (edge - word_minus_one - 1) * 100
+            coefficients, samples = pattern(self.rng, self.geo, styles[index % len(styles)], first_symbol,
+                                            (segment_end - edge) * 100)
+            self.load(edge, coefficients)
+            for word in range(segment_end - edge):
+                self.smp_data[edge + word] = samples[100 * word:100 * word + 100]
+            edge = segment_end
+            index += 1
+
     def stimulus(self):
         return model.TileStimulus(self.geo.overlap, TILE, self.rst, self.smp_start, self.coef_load,
                                   self.coef_data, self.smp_data)
@@ -777,9 +879,88 @@ def case_tile_commit(geo):
         f"{switches} switches between windows"
 
 
+def case_tile_patterns(geo):
+    run = TileRun("tile_patterns", geo, 75 * geo.period, seed=3333)
+    start = run.stream(0, 8, REALISTIC_SET, REALISTIC_CHANNEL, 1.2)
+    run.patterns(start + 3, run.edges, start, PATTERN_STYLES)
+    stats = {}
+    result = model.simulate_tile(run.stimulus(), stats)
+    windows = [(samples, coefficients) for _, _, _, coefficients, samples in tile_windows(run, result)]
+    apart = survivors_apart(windows, geo)
+    assert len(result.rounds) >= 70 and apart > len(windows) // 4 and stats["final_ties"] > 100, (apart, stats)
+    return run, result, f"{len(result.rounds)} rounds, {apart} of {len(windows)} windows with survivors apart, " \
+        f"{stats['ties']} compare ties, {stats['final_ties']} final-state ties"
+
+
+def strobe_word_matters(run, strobe):
+    """Engine 0 decodes differently when the word before its strobe's word stands in for it.
+
+    After a one-cycle reset the input register must take the strobe's word, which only this shows.
+    """
+    geo = run.geo
+    offset = model.tile_engine_offset(0, geo)
+    coefficients = model.coefficient_bus(run.coef_data[strobe])
+    samples = [sample for word in run.smp_data[strobe:strobe + 3] for sample in word][offset:offset + geo.window]
+    stale = run.smp_data[strobe - 1][offset:] + samples[100 - offset:]
+    return model.kept_decisions(stale, coefficients, geo) != model.kept_decisions(samples, coefficients, geo)
+
+
+# Resets in mid-round: (round cycle of the reset, reset length, edges from its end to the strobe,
+# strobe and marker while rst is high)
+TILE_RESETS = [(10, 1, 0, False), (17, 3, 0, True), (25, 1, 0, False), (5, 6, 2, True), (20, 1, 0, True),
+               (13, 2, 0, False), (28, 1, 0, False), (8, 9, 0, True), (15, 1, 0, False), (4, 1, 0, True),
+               (22, 1, 0, False), (7, 1, 0, False)]
+
+
+def case_tile_resets(geo):
+    P, Q = geo.period, geo.words_per_tile
+    first = Q * TILE - 1
+    run = TileRun("tile_resets", geo, 60 + len(TILE_RESETS) * 4 * P + 2 * P, seed=4444)
+    start = run.stream(0, 8, REALISTIC_SET, REALISTIC_CHANNEL, 1.2)
+    run.patterns(start + 3, run.edges, start, PATTERN_STYLES)
+    strobe = start + 1 + first
+
+    # A strobe on the first edge after a one-cycle reset takes the word that the input register
+    # holds then, so the reset falls where the register would otherwise be closed.
+    restarts = []
+    for cycle, length, gap, in_reset in TILE_RESETS:
+        reset = strobe + 2 * P + cycle
+        run.stop_strobes(reset)
+        run.stop_loads(reset)
+        for edge in range(reset, reset + length):
+            run.rst[edge] = 1
+        if in_reset:
+            ignored = reset + length - 1
+            run.smp_start[ignored] = 1
+            run.load(ignored, random_set(run.rng, 64))
+            if length > 2:
+                run.smp_start[reset + 1] = 1
+                run.load(reset + 1, random_set(run.rng, 64))
+        strobe = reset + length + gap
+        while True:
+            run.stop_loads(reset + length)
+            run.patterns(reset + length, run.edges, strobe - 1 - first, ("extreme", "uniform") + PATTERN_STYLES)
+            if length > 1 or gap or strobe_word_matters(run, strobe):
+                break
+        for edge in range(strobe, run.edges, P):
+            run.smp_start[edge] = 1
+        restarts.append(strobe)
+
+    result = model.simulate_tile(run.stimulus())
+    starts = [edge for edge, _ in result.rounds]
+    for restart in restarts:
+        assert restart in starts and restart + P in starts, restart
+
+    for restart, (_, length, gap, _) in zip(restarts, TILE_RESETS):
+        assert length > 1 or gap or strobe_word_matters(run, restart), restart
+    return run, result, f"{len(TILE_RESETS)} resets, strobes again at edges {restarts}"
+
+
 TILE_CASES = {
     "tile_workload": case_tile_workload,
     "tile_commit": case_tile_commit,
+    "tile_patterns": case_tile_patterns,
+    "tile_resets": case_tile_resets,
 }
 
 

@@ -1,6 +1,6 @@
 // Self-checking testbench of one dfse_tile, driven by the reference model's tile vectors
 //
-// Runs, one +case=NAME each: tile_workload, tile_commit.
+// Runs, one +case=NAME each: tile_workload, tile_commit, tile_patterns, tile_resets.
 
 `timescale 1ns/1ps
 
