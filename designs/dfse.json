@@ -68,7 +68,8 @@
       "+case=extremes",
       "+case=ties",
       "+case=registers",
-      "+case=registers +axi_stress"
+      "+case=registers +axi_stress",
+      "+case=patterns"
     ]
   },
   "spec": "doc/specification.rst",

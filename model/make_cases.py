@@ -119,6 +119,26 @@ class TopRun:
         """A commit whose handshake lands at the given edge."""
         return self.write("CONTROL", 1, at=None if edge is None else edge - 4, note=note)
 
+    def patterns(self, start, end, release, styles, shortest=72):
+        """Segments of the styles from capture edge start to end, each committed to start with its
+        first word. Returns the commits and their sets."""
+        commits = []
+        edge = start
+        index = 0
+        while edge < end:
+            segment_end = min(end, edge + shortest + self.rng.randrange(0, 40, 2))
+            first_symbol = (edge - release - model.PORT_TO_WORD_ZERO) * 100
+            coefficients, samples = pattern(self.rng, self.geo, styles[index % len(styles)], first_symbol,
+                                            (segment_end - edge) * 100)
+            self.stage(coefficients, at=edge - 2 - 4 - 5 * AXI_SPACING)
+            commits.append((self.commit(edge=edge - 2), coefficients))
+            for word in range(segment_end - edge):
+                self.smp_data[edge + word] = samples[100 * word:100 * word + 100]
+                self.smp_valid[edge + word] = 1
+            edge = segment_end
+            index += 1
+        return commits
+
     def read_all(self, at=None, names=None):
         names = names or [register.name for register in model.REGISTERS.values()]
         for index, name in enumerate(names):
@@ -241,6 +261,12 @@ def pattern(rng, geo, style, first_symbol, count):
 
 PATTERN_STYLES = ("tied_random", "tied_high_start", "tied_high_end", "levels", "tied_random", "tied_high_start",
                   "uniform", "tied_high_end", "extreme", "tied_high_start")
+
+# At the top a mutant sits in one of 160 engines, so the style that needs the most windows comes
+# more often.
+TOP_PATTERN_STYLES = ("tied_high_start", "tied_random", "tied_high_start", "tied_high_end", "tied_high_start",
+                      "levels", "tied_high_start", "uniform", "tied_high_start", "extreme")
+
 
 def survivors_apart(windows, geo):
     """Windows whose four last survivors do not agree on the kept symbols."""
@@ -674,6 +700,29 @@ def case_registers(geo):
     return run, result, f"{len(run.requests)} AXI requests"
 
 
+def case_patterns(geo):
+    release = 42
+    run = TopRun("patterns", geo, 2600, seed=1010, core_release=release)
+    run.channel(release + 8, release + 60, REALISTIC_CHANNEL, 1.2)
+    commits = run.patterns(release + 60, run.edges, release, TOP_PATTERN_STYLES)
+
+    stats = {}
+    result = model.simulate_top(run.stimulus(), stats)
+    assert all(request.response == model.OKAY for request, _ in commits)
+    epoch = result.epochs[0]
+    previous = model.DEFAULT_SET
+    for request, coefficients in commits:
+        word = model.commit_marker_word(request.handshake - release)
+        assert epoch.schedule.for_word(word) == coefficients and epoch.schedule.for_word(word - 1) == previous
+        previous = coefficients
+    windows = [(epoch.decoder.samples(model.window_start(window, geo), geo.window),
+                epoch.schedule.for_window(window, geo)) for window in sorted(epoch.decoder.windows)]
+    apart = survivors_apart(windows, geo)
+    assert apart > len(windows) // 4 and stats["final_ties"] > 500, (apart, stats)
+    return run, result, f"{len(commits)} sets, {apart} of {len(windows)} windows with survivors apart, " \
+        f"{stats['ties']} compare ties, {stats['final_ties']} final-state ties"
+
+
 TOP_CASES = {
     "workload": case_workload,
     "commit": case_commit,
@@ -684,6 +733,7 @@ TOP_CASES = {
     "extremes": case_extremes,
     "ties": case_ties,
     "registers": case_registers,
+    "patterns": case_patterns,
 }
 
 

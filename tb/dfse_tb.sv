@@ -1,8 +1,8 @@
 // Self-checking testbench of dfse, driven by the reference model's vectors in tests/cases/
 //
 // Runs, one +case=NAME each: workload, commit, core_reset, axi_reset, valid_gaps, full_swing,
-// extremes, ties, registers, and registers again with +axi_stress. +period_ns sets the clk
-// period (axi_clk runs at twice it).
+// extremes, ties, registers, registers again with +axi_stress, and patterns. +period_ns sets the
+// clk period (axi_clk runs at twice it).
 
 `timescale 1ns/1ps
 
