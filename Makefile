@@ -7,8 +7,9 @@ OVERLAP ?= 18
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include flow/checks.mk
 
-.PHONY: help ci ci-layout signoff-function-tile signoff-function-top tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
+.PHONY: help ci signoff-checks ci-layout signoff-function-tile signoff-function-top tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
 
 help:
 	@echo "make ci            what CI runs: model checks, bench, tile placement, equivalence, early sign-off"
@@ -67,7 +68,12 @@ signoff-tile: tile-final
 signoff-top: top-final
 	$(SIGNOFF) run signoff/dfse.toml
 
-signoff: signoff-tile signoff-top
+# The project's own checks beside the sign-off command: scan flush at both levels and the
+# four-state reset check
+signoff-checks: tile-final top-final
+	$(MAKE) --no-print-directory -k check-scan-tile check-scan-top check-xprop
+
+signoff: signoff-tile signoff-top signoff-checks
 
 # CI: the two function runs and the tile's layout steps go side by side
 ci: model-test
