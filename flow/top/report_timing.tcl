@@ -82,14 +82,16 @@ set port_pins {}
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
     if {[get_property $pin is_port]} { continue }
     set inst [get_property $pin instance]
-    if {[get_property $inst ref_name] eq "dfse_tile"} { continue }
-    lappend port_pins [get_pins [get_full_name $inst]/CLK]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[get_property $inst ref_name] eq "dfse_tile" || $clock_pin eq ""} { continue }
+    lappend port_pins $clock_pin
 }
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[get_property $pin is_port]} { continue }
     set inst [get_property $pin instance]
-    if {[get_property $inst ref_name] eq "dfse_tile"} { continue }
-    lappend port_pins [get_pins [get_full_name $inst]/CLK]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[get_property $inst ref_name] eq "dfse_tile" || $clock_pin eq ""} { continue }
+    lappend port_pins $clock_pin
 }
 set offsets {}
 foreach pin [lsort -unique $port_pins] {

@@ -156,8 +156,11 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/top/extract.tcl
 top-route: $(TOP_BUILD)/route.done
 
 # Final database, DEF and netlist, GDS with the tile's GDS merged
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
-	$(TOP_FLOW) do-finish do-gds
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/net_names.tcl
+	$(TOP_FLOW) do-finish
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
+	$(call layout_script,flow/top/net_names.tcl,$(TOP_REPORTS)/net_names.log)
+	$(TOP_FLOW) do-gds
 	touch $@
 
 top-final: $(TOP_BUILD)/final.done
