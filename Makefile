@@ -75,9 +75,21 @@ signoff-checks: tile-final top-final
 
 signoff: signoff-tile signoff-top signoff-checks
 
-# CI: the two function runs and the tile's layout steps go side by side
+# CI: the two function runs and the tile's layout steps go side by side. They start as separate
+# make runs, since a parallel make would hand its job slots to the layout flow's own make, which
+# then runs its stages out of order.
 ci: model-test
-	$(MAKE) --no-print-directory -j 3 signoff-function-tile signoff-function-top ci-layout
+	@mkdir -p build/ci
+	$(MAKE) --no-print-directory signoff-function-tile > build/ci/function_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory signoff-function-top > build/ci/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-layout > build/ci/layout.log 2>&1 & layout=$$!; \
+	status=0; \
+	for job in function_tile:$$tile function_top:$$top layout:$$layout; do \
+	    if wait $${job#*:}; then result=passed; else result=FAILED; status=1; fi; \
+	    echo "== $${job%%:*}: $$result"; \
+	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|  +fail|  +error)|Error|FAIL' build/ci/$${job%%:*}.log | tail -n 40; \
+	done; \
+	exit $$status
 
 ci-layout:
 	$(MAKE) --no-print-directory tile-place
