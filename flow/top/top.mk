@@ -188,16 +188,18 @@ top-views: $(TOP_BUILD)/views.done
 # Flat timing across both levels and routed track use
 # Each level's final netlist and SPEF, the tiles' SPEF by instance path, one corner a session.
 .PHONY: top-flat-timing top-track-use
-top-flat-timing: $(TOP_BUILD)/final.done scripts/flat_timing.tcl
+top-flat-timing: $(TOP_BUILD)/views.done scripts/flat_timing.tcl
 	mkdir -p $(TOP_REPORTS)
-	for corner in SS FF; do \
+	rm -f $(TOP_REPORTS)/flat_*.txt*
+	status=0; for corner in SS FF; do \
 	    libs='$(ASAP7_SLOW_LIBS)'; [ $$corner = FF ] && libs='$(ASAP7_FAST_LIBS)'; \
 	    export FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TILE_NETLIST=$(TILE_VIEWS)/dfse_tile.v \
-	        FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	        FLAT_TOP_NETLIST=$(TOP_VIEWS)/dfse.v FLAT_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(TOP_VIEWS)/dfse_$$corner.spef \
 	        FLAT_TILE_SPEF=$(TILE_VIEWS)/dfse_tile_$$corner.spef FLAT_REPORT=$(TOP_REPORTS)/flat_$$corner.txt; \
-	    $(call layout_script,scripts/flat_timing.tcl,$(TOP_REPORTS)/flat_$${corner}.log); \
-	done
-	cat $(TOP_REPORTS)/flat_SS.txt $(TOP_REPORTS)/flat_FF.txt
+	    $(LAYPNR) -exit -threads $(TOOL_THREADS) scripts/flat_timing.tcl > $(TOP_REPORTS)/flat_$${corner}.log 2>&1 \
+	        || status=1; \
+	done; \
+	cat $(TOP_REPORTS)/flat_SS.txt $(TOP_REPORTS)/flat_FF.txt; exit $$status
 
 top-track-use: $(TOP_BUILD)/final.done scripts/track_use.py
 	$(PYTHON) scripts/track_use.py $(TOP_RESULTS)/6_final.def --tile-lef $(TILE_LEF) --output $(TOP_REPORTS)/track_use.txt
