@@ -19,6 +19,7 @@ top 100a (work)  placement      −173.1 −2,599 +27.8◦ 1,232‡   —   2,40
 top 100b e920893 placement      +49.0  0      +16.4◦ 10‡      —   2,671 100-top-placement.rst
 top 101c (work)  clock tree     −0.3   −0.7   +0.0   —        —   2,915 101-top-clock-tree.rst
 top 102  0f6128d detailed route −12.4  −646   +2.1   1        0   3,680 102-top-route.rst
+top 103  21ac04d sign-off quick +5.2†  0      −12.1† 1        0   3,680 103-top-signoff-quick.rst
 ======== ======= ============== ====== ====== ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
