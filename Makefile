@@ -33,11 +33,11 @@ SIGNOFF_CORES ?= 4
 signoff-function: signoff-function-tile signoff-function-top
 
 signoff-function-tile:
-	$(SIGNOFF) run signoff/dfse_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/dfse_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function_tile
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/dfse.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/dfse.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function_top
 
 # Early views of the placed tile, so that CI can synthesize the top and judge its constraints
