@@ -39,10 +39,31 @@ ties                   samples that make path metrics tie, where the lower state
 registers              every register read and written, refused writes and reads, and read and write
                        of one register at the same edge
 registers +axi_stress  the same case with the AXI master stressed (below)
+patterns               window patterns in all 160 engines, which keep survivors apart to the last
+                       step (below)
 ====================== ===========================================================================
 
-The tile testbench has two runs, ``tile_workload`` (a stream at the tile's ports) and
-``tile_commit`` (coefficient loads at several words). ``scan_en`` and ``scan_in`` are held at 0.
+The tile testbench has four runs: ``tile_workload`` (a stream at the tile's ports),
+``tile_commit`` (coefficient loads at several words), ``tile_patterns`` (75 rounds of the window
+patterns) and ``tile_resets`` (resets of 1 to 9 cycles in mid-round, strobes and markers on the
+first edge after them and while ``rst`` is high). ``scan_en`` and ``scan_in`` are held at 0.
+
+Realistic data lets the four survivors of a window merge within a few steps, so a fault in one
+branch metric, in one compare or in the final-state select seldom reaches a kept decision. The
+pattern runs avoid this with sets in which α = −16 − (h2 + h3 + h4 + h5). A symbol sequence and
+its copy one symbol lower then expect the same samples once every tap reaches inside the window,
+and two or three survivors run side by side to the last step with metrics a few units apart. For
+example, with α = −18 and h5 = 2, every window that follows −1, −1, −1, −1, +3 leaves state 3 on
+its best survivor three units ahead of its copy, so a first-step branch metric of state 3
+that is too large by more than that changes every kept decision of the window. The styles and
+their order are in the cases' own description, and the generator checks that at least a quarter of
+the windows keep survivors apart.
+
+A strobe or marker sampled at an edge at which ``rst`` is also sampled high is not accepted. The
+bench takes this from the specification (section Clocks, resets and modes, no port accepts a
+transfer while the logic behind it is in reset) and the interface description (after ``rst`` the
+tile needs a ``coef_load`` no later than its first ``smp_start``). A strobe on the first edge at
+which ``rst`` is sampled low starts a round, even after a reset of one cycle.
 
 Checks
 ------
@@ -214,6 +235,64 @@ These checks leave out:
 * The RTL's ``if`` statements treat an unknown condition as false, which the netlist forms do
   not, so only those judge the design's own unknowns fully.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic for each level, and needs 26 and
+14 of them caught. The draw stays the same while the RTL text does, so the figures below compare
+the same mutants before and after the pattern and reset runs were added.
+
+=================== ================== ================== ====================================
+Level               All modules        Control logic      Runs
+=================== ================== ================== ====================================
+Tile, before        25 of 30           13 of 20 (fails)   tile_workload, tile_commit
+Tile, after         29 of 30           15 of 20           and tile_patterns, tile_resets
+Top, before         28 of 30           16 of 20           workload to registers (nine runs)
+Top, after          30 of 30           16 of 20           and registers +axi_stress, patterns
+=================== ================== ================== ====================================
+
+The survivors that the new runs catch, each in one engine only, are:
+
+================================================= ============ ===================================
+Mutant                                            Level        Caught by
+================================================= ============ ===================================
+result select takes the even survivor only        tile         tile_patterns, tile_resets
+compare of two sums into state 3, bit 0 stuck     tile         tile_patterns, tile_resets
+one branch metric bit 1 inverted                  tile         tile_patterns, tile_resets
+post-cursor sum bit 0 lost in one error           tile         tile_patterns, tile_resets
+final metrics never loaded                        tile         tile_patterns, tile_resets
+input register closed in the first reset cycle    tile         tile_resets
+final-state compare of states 3 and 2 stuck       top          patterns
+start cycle selects a second branch metric        top          patterns
+================================================= ============ ===================================
+
+With the new runs the top's eleven runs take 24 s together in sign-off's bench check and the tile's
+four runs 0.5 s, against the limit of 40 s.
+
+The mutants that still survive change no output for any input that the interface description
+allows, as far as we can see. Sign-off's proof, which starts from any input, did not settle them,
+and for the h2 register it cannot, since markers closer than the interface allows do show it.
+
+* A survivor position clock-gated open too early or too late (tile, engines 3 and 9). A position
+  takes its state's own symbol in its first cycle, so earlier loads are overwritten, and a load
+  after the last step comes at or after the edge at which the result register takes the survivor.
+* The constant gate enable ``cycle >= 1`` read as ``cycle >= 0`` (tile, engines 8 and 2, and top,
+  tile 5, engine 9). The step counter runs from 1 to W + 2 after a reset and never holds 0.
+* The step counter running on past its rest value (tile, engine 3). An idle engine then reloads its
+  result register every 64 cycles, but a tile outputs a word only in the round after a strobe, and
+  every strobe out of reset restarts the engine, whose result is reloaded before the word is due.
+* The h2 register reloaded in every cycle (tile, engine 8). It reloads from the window's own bank,
+  which changes during a window only if markers come closer than a window's length. Markers are at
+  least the 64-cycle commit busy time apart, except across a core reset, which stops every window.
+* The tile output register clocked in every cycle (top, tile 9). Outside its words it takes the zero
+  word that it already holds.
+* A tile output armed after its first strobe instead of a round later (top, tile 8). The tile then
+  drives stale bits in the slots of words −16 and −15, before word 0, where ``dec_valid`` is low and
+  the decision port zeroes them.
+* An engine result register loaded in every cycle (top, tile 7, engine 7). That engine's first
+  sample and kept symbols lie in the same word, so the output register takes its result on the edge
+  after it is loaded, and later loads are never sampled.
+
 Not covered
 -----------
 
@@ -229,5 +308,7 @@ Not covered
 * The scan ports are held inactive. Scan is covered by the shift simulation.
 * Every run is at the nominal period. The clock ratio is fixed by the design.
 * The tile testbench has no valid signal to follow, so its latency is only checked through the
-  model's words. Its cases follow the spine's timing, so no strobe or marker comes while ``rst``
-  is high or at the first edge after it.
+  model's words. Apart from ``tile_resets`` its cases follow the spine's timing.
+* Strobes that come at other than round intervals, and markers closer than the commit busy time,
+  are never driven, since the interface description gives no outcome for them.
+* The mutants listed above as surviving stay so, because no allowed input shows them.
