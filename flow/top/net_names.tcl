@@ -1,9 +1,7 @@
-# Net names apart from instance names in the final database
+# Net names apart from instance names
 # The trunk and delay scripts name each buffer's output net after the buffer. A SPEF that holds a
 # net and an instance of one name is read with that net's wires lost (STA-1652), which left sign-off
-# timing the clock trunk without wires. Such nets take a suffix here, before the DEF, netlist and
-# views are written.
-read_db $::env(TOP_DB)
+# timing the clock trunk without wires. Such nets take a suffix before any SPEF or DEF is written.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -13,6 +11,3 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 991 "names: $renamed nets renamed apart from instances"
-write_db $::env(TOP_FINAL).odb
-write_def $::env(TOP_FINAL).def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(TOP_FINAL).v

@@ -146,20 +146,20 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done flow/top/grt_layers.tcl flow/top/gr
 top-grt: $(TOP_BUILD)/grt.done
 
 # Detailed route, fill cells and extracted wires
-$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/top/extract.tcl
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/top/extract.tcl flow/top/net_names.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	TOP_DB=$(TOP_RESULTS)/5_route.odb TOP_SPEF=$(TOP_BUILD)/dfse_route.spef PLATFORM_DIR=$(ASAP7_DIR) \
-	$(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/route_extract.log)
-	$(call top_reports,$(TOP_RESULTS)/5_route.odb,$(TOP_BUILD)/dfse_route.spef,route)
+	TOP_DB=$(TOP_RESULTS)/5_route.odb TOP_NAMED_DB=$(TOP_BUILD)/dfse_route.odb TOP_SPEF=$(TOP_BUILD)/dfse_route.spef \
+	PLATFORM_DIR=$(ASAP7_DIR) $(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/route_extract.log)
+	$(call top_reports,$(TOP_BUILD)/dfse_route.odb,$(TOP_BUILD)/dfse_route.spef,route)
 	touch $@
 
 top-route: $(TOP_BUILD)/route.done
 
 # Final database, DEF and netlist, GDS with the tile's GDS merged
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/net_names.tcl
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/top/net_names.tcl
 	$(TOP_FLOW) do-finish
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
-	$(call layout_script,flow/top/net_names.tcl,$(TOP_REPORTS)/net_names.log)
+	$(call layout_script,flow/top/final_names.tcl,$(TOP_REPORTS)/net_names.log)
 	$(TOP_FLOW) do-gds
 	touch $@
 
@@ -208,3 +208,10 @@ top-track-use: $(TOP_BUILD)/final.done scripts/track_use.py
 .PHONY: top-power-sources
 top-power-sources: $(TOP_BUILD)/final.done scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(TOP_RESULTS)/6_final.def --toml signoff/dfse.toml
+
+# Stage reports of the routed top alone, from its extracted wires
+.PHONY: top-route-reports
+top-route-reports: $(TOP_BUILD)/route.done
+	TOP_DB=$(TOP_RESULTS)/5_route.odb TOP_NAMED_DB=$(TOP_BUILD)/dfse_route.odb TOP_SPEF=$(TOP_BUILD)/dfse_route.spef \
+	PLATFORM_DIR=$(ASAP7_DIR) $(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/route_extract.log)
+	$(call top_reports,$(TOP_BUILD)/dfse_route.odb,$(TOP_BUILD)/dfse_route.spef,route)
