@@ -202,4 +202,5 @@ at edge ``n`` gives decisions sampled at edge ``n + W + 4`` on the tile's ``dec_
 word, and the tile then reads that word and the next ``Q + 1``. ``coef_load`` is sampled with the
 word ``m_c`` of section Commit, and every window of the tile that starts in that word or later uses
 the new set. After ``rst`` the tile needs one ``coef_load`` no later than its first ``smp_start``, which the
-spine sends with word −1. While ``rst`` is high, ``dec_data`` is zero from the second edge on.
+spine sends with word −1. While ``rst`` is high, ``dec_data`` is zero from the second edge on, and a ``smp_start`` or
+``coef_load`` sampled with ``rst`` high is ignored.
