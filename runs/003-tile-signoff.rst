@@ -44,5 +44,13 @@ Die                                 116.0 × 133.1 µm
 Placed cells, synthesized cells     68,036, 61,700
 =================================== =============================
 
+The flow's own equivalence of the placed, stitched netlist (``tile-eqcheck-place``) gave no answer
+on this RTL. It ran out of its 30-minute budget with 5,382 register inputs unpaired, the output
+register's data among them, and it stayed undecided with the reset named (``rst`` held for three
+ticks) and with registers that no reset sets left free after it. An earlier RTL had passed the
+same job in three minutes. Sign-off's own ``equiv`` (final against synthesized netlist) and ``rtl``
+(final netlist against the RTL) passed on the routed layout, so the layout is not in doubt, but
+the CI target fails until the job is settled.
+
 The figures went into ``runs/signoff.csv`` with ``--record``. DRC ran on 36 of the die's 168
 windows of 10 µm, as the sign-off deck does for a die of this size.
