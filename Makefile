@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-OVERLAP ?= 18
+OVERLAP ?= 12
 
 include tools/tools.mk
 include flow/tile/tile.mk
