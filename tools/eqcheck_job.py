@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=["scan_out"])
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--hold", action="append", default=["scan_en=0"])
+    parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE of a reset input")
+    parser.add_argument("--reset-cycles", type=int, default=3, help="clock ticks for which the reset is held")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=6)
     args = parser.parse_args()
@@ -53,7 +55,9 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib) + "]",
         "mode: replace",
-        "golden_x: free",
+        # The RTL reads the window buffer past its end in cycles whose sample nothing uses, which
+        # the RTL gives as unknown and synthesis takes as don't-care, so the check takes it so too.
+        "golden_x: dont_care",
         "coarse_cells: true",
         f"clock: ['{args.clock}']",
         "constants: {" + constants + "}",
@@ -62,6 +66,10 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    # A reset registered at its pin acts a tick late, so it is held for a few ticks.
+    if args.reset:
+        resets = ", ".join(f"{name}: {value}" for name, value in (r.split("=") for r in args.reset))
+        lines += ["reset: {" + resets + "}", f"reset_cycles: {args.reset_cycles}"]
     if args.hints:
         lines.append(f"hints: ['{os.path.realpath(args.hints)}']")
     with open(os.path.join(folder, "job.yaml"), "w") as handle:

@@ -66,15 +66,15 @@ define layout_script
 endef
 
 # Equivalence
-# $(call equivalence,TOP,FILES,PARAMETERS,NETLIST,STAGES,FOLDER): the netlist against the RTL in
-# functional mode. eqcheck refuses paths through links, so the folder is taken as its real path.
+# $(call equivalence,TOP,FILES,PARAMETERS,NETLIST,STAGES,FOLDER,RESETS): the netlist against the RTL
+# in functional mode, from the resets given as NAME=VALUE. eqcheck refuses paths through links, so the folder is taken as its real path.
 EQUIVALENCE_BUDGET ?= 1800
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
 	$(GATESYN) ref --top $(1) $(addprefix -G ,$(3)) --remove-port scan_out $(addprefix --lib ,$(ASAP7_SLOW_LIBS)) \
 	    --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck_job.py --folder $(6) --reference $(6)/in/ref.v --netlist $(4) --top $(1) \
-	    $(addprefix --lib ,$(ASAP7_SLOW_LIBS)) --hints $(5) --budget $(EQUIVALENCE_BUDGET) --threads $(TOOL_THREADS)
+	    $(addprefix --lib ,$(ASAP7_SLOW_LIBS)) --hints $(5) $(addprefix --reset ,$(7)) --budget $(EQUIVALENCE_BUDGET) --threads $(TOOL_THREADS)
 	cd "$$(realpath $(6))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; exit $$status
 endef
