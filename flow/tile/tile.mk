@@ -92,10 +92,10 @@ tile-check-floorplan: $(TILE_BUILD)/place.done
 tile-eqcheck: tile-eqcheck-synth tile-eqcheck-place
 
 tile-eqcheck-synth: $(TILE_NETLIST)
-	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/synth)
+	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/synth,rst=1)
 
 tile-eqcheck-place: $(TILE_BUILD)/place.done
-	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/place)
+	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/place,rst=1)
 
 # Stage reports
 # $(call tile_reports,DATABASE,PARASITICS,STAGE): timing at SS and FF in both modes and the clock
