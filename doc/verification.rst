@@ -312,3 +312,8 @@ Not covered
 * Strobes that come at other than round intervals, and markers closer than the commit busy time,
   are never driven, since the interface description gives no outcome for them.
 * The mutants listed above as surviving stay so, because no allowed input shows them.
+* The window buffer's read index passes the end of the buffer in cycles whose sample nothing uses
+  (``dfse_window_buffer``, index 0 and above ``W − 3``). The RTL then reads an unknown value, which
+  synthesis takes as don't-care. The equivalence job therefore takes the reference's unknowns as
+  don't-care. Bounding the index in the RTL would remove this, and is left for the next RTL change,
+  since it would rebuild the routed tile.
