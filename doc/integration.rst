@@ -20,12 +20,18 @@ So the equalizer's output registers and the FEC decoder's input registers must b
 clock arrival at these port registers, which is the ``clk`` pin's arrival plus the macro's insertion
 delay. The insertion delay per corner is measured on the routed macro and given in the table below.
 
-======== ======================================== ======================
-Corner   Insertion delay, clk pin to port registers Source
-======== ======================================== ======================
-SS       not yet measured                          routed top, sign-off
-FF       not yet measured                          routed top, sign-off
-======== ======================================== ======================
+======== ================================ ====================================
+Corner   Mean insertion delay, clk pin    Source
+         to the port registers
+======== ================================ ====================================
+SS       537 ps                           routed top, run top 102, 0f6128d
+FF       318 ps                           routed top, run top 102, 0f6128d
+======== ================================ ====================================
+
+These figures come from the routed top before its last RTL change and are not yet from a signed-off
+layout. The port registers lie within 15 ps of the mean at SS. The insertion delay is long because
+the top balances its registers to the tiles' own registers, about 215 ps inside each tile's clock
+pin at SS.
 
 Resets
 ------
