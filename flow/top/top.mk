@@ -156,10 +156,27 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/top/extract.tcl flow/top/net
 top-route: $(TOP_BUILD)/route.done
 
 # Final database, DEF and netlist, GDS with the tile's GDS merged
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/top/net_names.tcl
+# The inputs get buffers where they meet logic or miss hold at FF with setup to spare at SS, each
+# judged one corner a session as sign-off does, since the flow's repair with both corners loaded
+# left sample inputs up to 7 ps short of hold at FF. The flow's extraction reads hold at these
+# inputs 4 to 7 ps better than sign-off's, so the margin is 8 ps.
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/top/net_names.tcl \
+    flow/top/port_slack.tcl $(TOP_ECO)
 	$(TOP_FLOW) do-finish
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	$(call layout_script,flow/top/final_names.tcl,$(TOP_REPORTS)/net_names.log)
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_NAMED_DB=$(TOP_BUILD)/dfse_final.odb TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
+	PLATFORM_DIR=$(ASAP7_DIR) $(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/final_extract.log)
+	TOP_LIBS='$(TOP_LIBS_FF)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
+	TOP_DELAY=min TOP_SLACK_LIST=$(TOP_REPORTS)/input_hold_FF.txt \
+	$(call layout_script,flow/top/port_slack.tcl,$(TOP_REPORTS)/input_hold_FF.log)
+	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
+	TOP_DELAY=max TOP_SLACK_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
+	$(call layout_script,flow/top/port_slack.tcl,$(TOP_REPORTS)/input_setup_SS.log)
+	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
+	TOP_HOLD_LIST=$(TOP_REPORTS)/input_hold_FF.txt TOP_SETUP_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
+	TOP_ECO_HOLD_MARGIN=8 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L \
+	$(call layout_script,$(TOP_ECO),$(TOP_REPORTS)/input_eco.log)
 	$(TOP_FLOW) do-gds
 	touch $@
 
