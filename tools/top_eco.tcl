@@ -29,8 +29,17 @@ foreach port [$block getBTerms] {
     set buffered [expr {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
     set short [expr {[dict get $hold $name] < $::env(TOP_ECO_HOLD_MARGIN) && [dict get $setup $name] > 30}]
     if {$buffered && !$short} { continue }
-    insert_buffer -buffer_cell $::env(TOP_ECO_BUFFER) -net [get_nets [$net getName]] \
-        -buffer_name eco_buffer -net_name eco_net
+    if {$buffered} {
+        # For hold the buffer goes beside the input's one load, so that it drives no long wire.
+        set load [lindex $loads 0]
+        lassign [$load getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(TOP_ECO_BUFFER) \
+            -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_buffer -net_name eco_net
+    } else {
+        insert_buffer -buffer_cell $::env(TOP_ECO_BUFFER) -net [get_nets [$net getName]] \
+            -buffer_name eco_buffer -net_name eco_net
+    }
     lappend added $name
 }
 set result [follow_edits -detailed]
