@@ -30,9 +30,9 @@ buffer now stands beside the input's load.
 Figure                          No ECO         ECO, at pin    ECO, at load
 =============================== ============== ============== ==============
 Inputs buffered                 0              273            109
-Sign-off setup SS (ps)          pass           −58.1 (207)    see below
-Sign-off hold FF (ps)           −6.8 (45)      pass           see below
-port_buffers                    7 ports        pass           see below
+Sign-off setup SS (ps)          pass           −58.1 (207)    +1.4
+Sign-off hold FF (ps)           −6.8 (45)      pass           +1.1
+port_buffers                    7 ports        pass           pass
 Flat all, setup SS (ps)                        −46.3          +13.6
 Flat all, hold FF (ps)                         −10.0          −10.0
 Flat distribution SS / FF (ps)                 +12.8 / +45.3  +13.6 / +45.3
@@ -44,3 +44,10 @@ have over 400 ps and 78 ps. The distribution paths lost about 65 ps of setup at 
 because the valid mask now stands after the port register on the way to the tiles. The flat hold
 miss at FF is ``dec_data[152]``, an output whose budget counts from the mean arrival of all
 registers, the tiles' included, in the flat design.
+
+With the buffers beside their loads, sign-off's slack check passes in both modes at SS, TT and FF
+(setup +1.4 ps at SS, hold +1.1 ps at FF, shift setup over 5.1 ns), and so does the electrical
+check. The routed top then has 27,728 cells (3,492 µm², 7.7% of the spine's rows, 2.1% SLVT from
+the repair on routed wires), a mean clock latency of 542 ps at SS and 324 ps at FF, skew of 41 and
+13 ps, and port registers within −22.8 to +16.7 ps of the mean at SS. The tiles' clock pins are
+reached at 319 to 332 ps at SS and 204 to 216 ps at FF.
