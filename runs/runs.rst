@@ -15,6 +15,7 @@ tile 2   a3888b8 GDS, views     +16.8  0      +5.7   0        0   9,224 002-tile
 tile 2q  a3888b8 sign-off quick +23.8† 0      +7.6†  0        0   9,224 002-tile-scan-out-buffers.rst
 tile 3a  a3888b8 sign-off       +23.8† 0      +7.6†  0        0   9,224 003-tile-signoff.rst
 tile 3b  8427d82 sign-off       +23.8† 0      +7.6†  0        0   9,224 003-tile-signoff.rst
+tile 4   a45c7f8 sign-off PASS  +23.8† 0      +7.6†  0        0   9,224 004-tile-signoff-pass.rst
 top 100a (work)  placement      −173.1 −2,599 +27.8◦ 1,232‡   —   2,400 100-top-placement.rst
 top 100b e920893 placement      +49.0  0      +16.4◦ 10‡      —   2,671 100-top-placement.rst
 top 101c (work)  clock tree     −0.3   −0.7   +0.0   —        —   2,915 101-top-clock-tree.rst
