@@ -51,3 +51,13 @@ check. The routed top then has 27,728 cells (3,492 µm², 7.7% of the spine's ro
 the repair on routed wires), a mean clock latency of 542 ps at SS and 324 ps at FF, skew of 41 and
 13 ps, and port registers within −22.8 to +16.7 ps of the mean at SS. The tiles' clock pins are
 reached at 319 to 332 ps at SS and 204 to 216 ps at FF.
+
+A second quick run, after the rows of the pending list that no longer failed were removed, gave:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=0.94118 setup_slack_ns=0.001417 hold_slack_ns=0.001081
+
+The clocks check had passed 16 of 16 items on the same layout.
