@@ -44,6 +44,12 @@ foreach port [$block getBTerms] {
 }
 set result [follow_edits -detailed]
 utl::info FLW 995 "eco: [llength $added] input buffers, $result"
+
+# The in-place route takes the fill cells out, and every row must be filled again so that its
+# n-well reaches a tap.
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement
 write_db $::env(TOP_FINAL).odb
 write_def $::env(TOP_FINAL).def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(TOP_FINAL).v
