@@ -107,6 +107,9 @@ top-check-floorplan: $(TOP_BUILD)/place.done
 # $(call top_reports,DATABASE,PARASITICS,STAGE): timing and clock figures at SS and FF in both modes,
 # each in a session of its own with one corner loaded
 TOP_SHIFT_SDC := constraints/dfse_shift.sdc
+# Fill of every threshold, since the rows keep each cell's own implant
+TOP_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 TOP_LIBS_SS = $(ASAP7_SLOW_LIBS) $(TILE_LIB)
 TOP_LIBS_FF = $(ASAP7_FAST_LIBS) $(TILE_LIB_FF)
 define top_reports
@@ -175,7 +178,7 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/t
 	$(call layout_script,flow/top/port_slack.tcl,$(TOP_REPORTS)/input_setup_SS.log)
 	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	TOP_HOLD_LIST=$(TOP_REPORTS)/input_hold_FF.txt TOP_SETUP_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
-	TOP_ECO_HOLD_MARGIN=8 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L \
+	TOP_ECO_HOLD_MARGIN=8 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
 	$(call layout_script,$(TOP_ECO),$(TOP_REPORTS)/input_eco.log)
 	$(TOP_FLOW) do-gds
 	touch $@
