@@ -24,12 +24,12 @@ delay. The insertion delay per corner is measured on the routed macro and given 
 Corner   Mean insertion delay, clk pin    Source
          to the port registers
 ======== ================================ ====================================
-SS       537 ps                           routed top, run top 102, 0f6128d
-FF       318 ps                           routed top, run top 102, 0f6128d
+SS       542 ps                           routed top, run top 104, eb32ed1
+FF       324 ps                           routed top, run top 104, eb32ed1
 ======== ================================ ====================================
 
-These figures come from the routed top before its last RTL change and are not yet from a signed-off
-layout. The port registers lie within 15 ps of the mean at SS. The insertion delay is long because
+These figures come from the routed top, whose timing checks pass in sign-off, but not yet from a
+signed-off layout. The port registers lie within 23 ps of the mean at SS and 8 ps at FF. The insertion delay is long because
 the top balances its registers to the tiles' own registers, about 215 ps inside each tile's clock
 pin at SS.
 
