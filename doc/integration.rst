@@ -29,9 +29,9 @@ FF       324 ps                           routed top, run top 104, eb32ed1
 ======== ================================ ====================================
 
 These figures come from the routed top, whose timing checks pass in sign-off, but not yet from a
-signed-off layout. The port registers lie within 23 ps of the mean at SS and 8 ps at FF. The insertion delay is long because
-the top balances its registers to the tiles' own registers, about 215 ps inside each tile's clock
-pin at SS.
+signed-off layout. The port registers lie within 23 ps of the mean at SS and 8 ps at FF. The
+insertion delay is long because the top balances its registers to the tiles' own registers, about
+215 ps inside each tile's clock pin at SS.
 
 Resets
 ------
