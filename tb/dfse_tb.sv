@@ -449,6 +449,10 @@ module dfse_tb;
     rresp = s_axi_rresp;
     rdata = s_axi_rdata;
 
+    // The slave powers up unknown, so nothing is judged before the first AXI reset has acted.
+    if (!axi_reset_seen || t < first_axi_quiet_edge)
+      return;
+
     // protocol from the master's side
     if (axi_reset_seen && t >= first_axi_quiet_edge &&
         $isunknown({awready, wready, bvalid, arready, rvalid}))
