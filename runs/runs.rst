@@ -22,6 +22,7 @@ top 101c (work)  clock tree     −0.3   −0.7   +0.0   —        —   2,915 
 top 102  0f6128d detailed route −12.4  −646   +2.1   1        0   3,680 102-top-route.rst
 top 103  21ac04d sign-off quick +5.2†  0      −12.1† 1        0   3,680 103-top-signoff-quick.rst
 top 104  eb32ed1 sign-off quick +1.4†  0      +1.1†  0        0   3,492 104-top-input-eco.rst
+top 105  a49bd60 sign-off       +1.4†  0      +1.1†  0        0   3,492 105-top-signoff.rst
 ======== ======= ============== ====== ====== ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
