@@ -39,7 +39,7 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for a scan flop after the floorplan and stitches the eight chains by location after global placement; the RTL ties scan_out low"
+reason = "the layout swaps every flop for a scan flop after the floorplan, stitches the eight chains by location after global placement, and drives each scan_out pin through an AND gate with scan_en after routing; the RTL ties scan_out low"
 
 [power]
 workload = "case=tile_workload"

@@ -164,8 +164,19 @@ tile-route: $(TILE_BUILD)/route.done
 # Final database, DEF and netlist, GDS
 # The platform's layer map streams pin shapes and labels of every port, which the top's merge and
 # sign-off's trace read; the check holds the GDS to the DEF's pins.
-$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done scripts/check_gds_pins.py
-	$(TILE_FLOW) do-finish do-gds
+# Before the GDS is written, the scan outputs' buffers give way to AND gates with scan_en, routed in
+# place: the chains end on flops without reset, and a scan output must not be unknown after reset in
+# functional operation.
+TILE_ECO = $(abspath tools/tile_eco.tcl)
+TILE_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done scripts/check_gds_pins.py $(TILE_ECO)
+	$(TILE_FLOW) do-finish
+	TILE_LIBS='$(ASAP7_SLOW_LIBS)' TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_FINAL=$(TILE_RESULTS)/6_final \
+	TILE_ECO_GATE=AND2x2_ASAP7_75t_L TILE_FILL_CELLS='$(TILE_FILL_CELLS)' \
+	$(call layout_script,$(TILE_ECO),$(TILE_BUILD)/reports/scan_out_eco.log)
+	$(TILE_FLOW) do-gds
 	$(PYTHON) scripts/check_gds_pins.py $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
 	touch $@
 
@@ -174,19 +185,19 @@ tile-final: $(TILE_BUILD)/final.done
 # Hand-off views
 # Each corner's Liberty is written in a session with that corner alone, since a session with several
 # gives every view the slow corner's clock-to-output. The RC rules are the same at every corner.
-TILE_VIEWS := $(TILE_BUILD)/views
+TILE_HANDOFF_VIEWS := $(TILE_BUILD)/views
 
 $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done flow/scripts/write_views.tcl
-	mkdir -p $(TILE_VIEWS)
+	mkdir -p $(TILE_HANDOFF_VIEWS)
 	for corner in SS TT FF; do \
 	    export TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner \
-	        TILE_VIEWS_DIR=$(TILE_VIEWS) TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' TILE_LIBS_TT='$(ASAP7_TYPICAL_LIBS)' \
+	        TILE_VIEWS_DIR=$(TILE_HANDOFF_VIEWS) TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' TILE_LIBS_TT='$(ASAP7_TYPICAL_LIBS)' \
 	        TILE_LIBS_FF='$(ASAP7_FAST_LIBS)' PLATFORM_DIR=$(ASAP7_DIR); \
-	    $(call layout_script,flow/scripts/write_views.tcl,$(TILE_VIEWS)/views_$${corner}.log); \
+	    $(call layout_script,flow/scripts/write_views.tcl,$(TILE_HANDOFF_VIEWS)/views_$${corner}.log); \
 	done
-	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS)/
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/dfse_tile.gds
-	cp $(TILE_RESULTS)/6_final.def $(TILE_VIEWS)/dfse_tile.def
+	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_HANDOFF_VIEWS)/
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF_VIEWS)/dfse_tile.gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE_HANDOFF_VIEWS)/dfse_tile.def
 	touch $@
 
 tile-views: $(TILE_BUILD)/views.done
