@@ -165,6 +165,7 @@ class Trace:
                 alias[find(target)] = find(source)
 
         loads = defaultdict(list)
+        gates = []
         scan_flops = []
         block_chains = []
         for master, name, connections in module.instances:
@@ -196,6 +197,36 @@ class Trace:
                     loads[net].append(("buffer", name, sense, output_net(next(iter(cell.outputs)))))
                 elif scan and pin == "SI":
                     loads[net].append(("flop", name, scan[1], output_net(scan[0])))
+            if (sense is None and not scan and len(cell.inputs) == 2 and len(cell.outputs) == 1
+                    and next(iter(cell.outputs.values())) is not None):
+                nets = {pin: find(_net_list(connections[pin], module)[0])
+                        for pin in cell.inputs if connections.get(pin)}
+                if len(nets) == 2:
+                    gates.append((name, cell, nets, output_net(next(iter(cell.outputs)))))
+
+        # A two-input gate whose other input is scan_en, through buffers and inverters, passes its
+        # input during shift if scan_en = 1 makes it a buffer or an inverter: the scan output gates.
+        enable = {}
+        if "scan_en" in module.ports:
+            frontier = [(find("scan_en"), 1)]
+            while frontier:
+                current, value = frontier.pop()
+                if current in enable:
+                    continue
+                enable[current] = value
+                for load in loads[current]:
+                    if load[0] == "buffer":
+                        frontier.append((load[3], value ^ load[2]))
+        for name, cell, nets, output in gates:
+            for pin, other in ((a, b) for a in nets for b in nets if a != b):
+                if nets[other] not in enable or nets[pin] in enable:
+                    continue
+                tree = liberty_models.parse(next(iter(cell.outputs.values())))
+                table = tuple(liberty_models.evaluate(tree, {pin: value, other: enable[nets[other]]})
+                              for value in (0, 1))
+                gate_sense = {(0, 1): 0, (1, 0): 1}.get(table)
+                if gate_sense is not None:
+                    loads[nets[pin]].append(("buffer", name, gate_sense, output))
         port_of = {}
         for port in module.ports:
             if module.directions[port] == "output":
