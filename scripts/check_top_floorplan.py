@@ -110,6 +110,8 @@ def check_pins(design, tiles, report):
     south, north = spine_span(tiles)
     centre_west = max(box[2] for t, (box, _) in tiles.items() if t // 2 == COLUMNS // 2 - 1)
     centre_east = min(box[0] for t, (box, _) in tiles.items() if t // 2 == COLUMNS // 2)
+    west_end = (min(box[0] for box, _ in tiles.values()), max(box[2] for t, (box, _) in tiles.items() if t // 2 == 0))
+    east_end = (min(box[0] for t, (box, _) in tiles.items() if t // 2 == COLUMNS - 1), max(box[2] for box, _ in tiles.values()))
     wrong = []
     count = 0
     for name, pin in design["pins"].items():
@@ -124,11 +126,17 @@ def check_pins(design, tiles, report):
             edge = box[0] <= die[0] if name.startswith("smp_") else box[2] >= die[2]
             ok = edge and south <= box[1] and box[3] <= north and pin["layer"] in HORIZONTAL
         else:
-            ok = box[1] <= die[1] and centre_west <= box[0] and box[2] <= centre_east and pin["layer"] in VERTICAL
+            # The tile chains' scan inputs lie under the first tiles of their half rows, at the ends
+            chain = re.fullmatch(r"scan_in\[(\d+)\]", name)
+            low, high = centre_west, centre_east
+            if chain and int(chain.group(1)) < 32:
+                low, high = west_end if int(chain.group(1)) < 16 else east_end
+            ok = box[1] <= die[1] and low <= box[0] and box[2] <= high and pin["layer"] in VERTICAL
         if not ok:
             wrong.append(f"{name} on {pin['layer']} at ({box[0]:.3f}, {box[1]:.3f})")
     report.item(not wrong, "pin sides", f"{count - len(wrong)} of {count}: samples west and decisions east "
-                f"within the spine on M4/M6, the rest south between {centre_west:.3f} and {centre_east:.3f} um"
+                f"within the spine on M4/M6, scan_in[0:15] and [16:31] south under the west and east end "
+                f"tiles, the rest south between {centre_west:.3f} and {centre_east:.3f} um"
                 + (f", wrong: {wrong[:4]}" if wrong else ""))
 
 

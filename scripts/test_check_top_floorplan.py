@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The top's floorplan check passes a small legal top and fails it once a tile is turned the wrong way."""
+"""The top's floorplan check passes a small legal top, and fails it once a tile is turned the wrong way
+and once a tile chain's scan input is put in the centre channel."""
 import os
 import subprocess
 import sys
@@ -16,7 +17,7 @@ def tile_lef():
                       "END LIBRARY", ""])
 
 
-def top_def(turned_tile=None):
+def top_def(turned_tile=None, central_scan_in=False):
     columns = []
     x = EDGE
     for column in range(8):
@@ -45,7 +46,10 @@ def top_def(turned_tile=None):
     centre = columns[3] + TILE_WIDTH + CENTRE_CHANNEL // 2
     pins = [("smp_data[0]", 0, spine_bottom + 2000, "M4", "E"),
             ("dec_data[0]", width, spine_bottom + 2000, "M4", "W"),
-            ("clk", centre, 0, "M5", "N")]
+            ("clk", centre, 0, "M5", "N"),
+            ("scan_in[3]", columns[0] + 500, 0, "M5", "N"),
+            ("scan_in[20]", centre if central_scan_in else columns[7] + 500, 0, "M5", "N"),
+            ("scan_in[32]", centre, 0, "M5", "N")]
     lines.append(f"PINS {len(pins)} ;")
     for name, px, py, layer, orient in pins:
         lines.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
@@ -79,7 +83,14 @@ def test_turned_tile_fails():
         assert "FAIL tile orientation: R0 north, MX south, wrong: ['5 is N']" in result.stdout
 
 
+def test_central_scan_input_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        result = run_check(top_def(central_scan_in=True), folder, "scan.def")
+        assert result.returncode == 1, result.stdout + result.stderr
+        assert "FAIL pin sides" in result.stdout and "scan_in[20]" in result.stdout
+
+
 if __name__ == "__main__":
-    for test in (test_legal_top_passes, test_turned_tile_fails):
+    for test in (test_legal_top_passes, test_turned_tile_fails, test_central_scan_input_fails):
         test()
         print(f"passed {test.__name__}")

@@ -1,9 +1,11 @@
 # Spine scan chains, stitched by location
-# The spine's clk-domain flops head the 32 tile chains, and its axi_clk-domain flops form chain 32.
-# scan_in[c] of the RTL feeds the first tile of its half row directly; here a segment of spine flops
-# is put between the pin and that tile. Segments of a quarter of the spine (west or east, north or
-# south of its centre line) lie in bands of equal count from south to north, and each runs from the
-# centre, where the scan pins are, out to the head tile at the end of the half row.
+# The spine's clk-domain flops follow the 32 tile chains, and its axi_clk-domain flops form chain 32.
+# The RTL joins each half row's last tile to its scan_out pin; here a segment of spine flops is put
+# between that tile and the pin, so that every tile input stays as the RTL wires it. Segments of a
+# quarter of the spine (west or east, north or south of its centre line) lie in bands of equal count
+# from south to north; each runs from the centre, where the last tiles and the scan pins are, out
+# along the outer half of its band and back along the inner half. Every scan output leaves through
+# an AND gate with scan_en, so that it stays low in functional operation, as the RTL ties it.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -82,31 +84,50 @@ proc stitch {from flops} {
     return $previous
 }
 
-# The tile pin that a net reaches, through the buffers that timing-driven placement may have put in
-proc tile_pin_behind {net} {
+# The net that a tile's output pin drives, behind the buffers between it and a port
+proc tile_source_of {net} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
+        if {![$iterm isOutputSignal]} { continue }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} { return $iterm }
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set pin [tile_pin_behind [[$inst findITerm Y] getNet]]
-            if {$pin ne ""} { return $pin }
+        if {[[$inst getMaster] isBlock]} { return [list $net $inst] }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return [tile_source_of [[$inst findITerm A] getNet]]
         }
     }
     return ""
 }
 
+# Drives a scan output port from a net through an AND gate with scan_en, at the port
+proc gate_scan_out {port from name} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set old [$port getNet]
+    $port disconnect
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$name]
+    set gated [odb::dbNet_create $block scan_out_gated_$name]
+    [$gate findITerm A] connect $from
+    [$gate findITerm B] connect $::scan_enable
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $gate setLocation [$pin_box xMin] $::spine_bottom
+    $gate setPlacementStatus PLACED
+    remove_unread_driver $old
+}
+set ::scan_enable [[$block findBTerm scan_en] getNet]
+set ::spine_bottom $spine_bottom
+
 # Core segments
-# The quarter of a chain comes from its head tile: west or east of the centre, north (R0) or south.
+# The quarter of a chain comes from its last tile: west or east of the centre, north (R0) or south.
 set quarters {}
 for {set chain 0} {$chain < 32} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set head [tile_pin_behind [$port getNet]]
-    if {$head eq ""} { utl::error FLW 933 "scan: scan_in\[$chain\] reaches no tile" }
-    set tile [$head getInst]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set source [tile_source_of [$port getNet]]
+    if {$source eq ""} { utl::error FLW 933 "scan: scan_out\[$chain\] comes from no tile" }
+    lassign $source net tile
     set side [expr {[lindex [centre_of $tile] 0] < $centre_x ? "west" : "east"}]
     set row [expr {[$tile getOrient] eq "R0" ? "north" : "south"}]
-    dict lappend quarters "$side $row" [list $chain $port $head]
+    dict lappend quarters "$side $row" [list $chain $port $net]
 }
 
 set lengths {}
@@ -123,17 +144,25 @@ dict for {quarter chains} $quarters {
     set count [llength $members]
     set bands [llength $chains]
     set chains [lsort -integer -index 0 $chains]
+    set outward [expr {$side eq "west" ? "-decreasing" : "-increasing"}]
+    set inward [expr {$side eq "west" ? "-increasing" : "-decreasing"}]
     for {set band 0} {$band < $bands} {incr band} {
-        lassign [lindex $chains $band] chain port head
+        lassign [lindex $chains $band] chain port net
         set first [expr {($band * $count) / $bands}]
         set last [expr {(($band + 1) * $count) / $bands - 1}]
-        set outward [expr {$side eq "west" ? "-decreasing" : "-increasing"}]
-        set segment [lmap entry [lsort -integer $outward -index 1 [lrange $members $first $last]] {lindex $entry 0}]
-        set segment [glue_followers $segment]
-        set old [$head getNet]
-        $head disconnect
-        $head connect [stitch [$port getNet] $segment]
-        if {$old ne [$port getNet]} { remove_unread_driver $old }
+        # Out along the half of the band nearer the tiles, back along the half nearer the centre line
+        set band_members [lrange $members $first $last]
+        set half [expr {[llength $band_members] / 2}]
+        if {$row eq "north"} {
+            set outer [lrange $band_members $half end]
+            set inner [lrange $band_members 0 [expr {$half - 1}]]
+        } else {
+            set outer [lrange $band_members 0 [expr {$half - 1}]]
+            set inner [lrange $band_members $half end]
+        }
+        set order [concat [lsort -integer $outward -index 1 $outer] [lsort -integer $inward -index 1 $inner]]
+        set segment [glue_followers [lmap entry $order {lindex $entry 0}]]
+        gate_scan_out $port [stitch $net $segment] $chain
         lappend lengths $chain:[llength $segment]
     }
 }
@@ -167,19 +196,7 @@ set order [glue_followers $order]
 set tail [stitch [$port getNet] $order]
 lappend lengths 32:[llength $order]
 
-# The RTL ties scan_out[32] low. The tie goes, and the last flop drives the pin through a buffer of
-# its own, because its output also feeds logic.
-set out_port [$block findBTerm {scan_out[32]}]
-set old [$out_port getNet]
-$out_port disconnect
-set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_32]
-set buffered [odb::dbNet_create $block scan_out_buffered_32]
-[$buffer findITerm A] connect $tail
-[$buffer findITerm Y] connect $buffered
-$out_port connect $buffered
-set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-$buffer setLocation [$pin_box xMin] $spine_bottom
-$buffer setPlacementStatus PLACED
-remove_unread_driver $old
+# The RTL ties scan_out[32] low; the gate takes the tie's place.
+gate_scan_out [$block findBTerm {scan_out[32]}] $tail 32
 
 utl::info FLW 934 "scan: [llength $core_flops] clk and [llength $axi_flops] axi_clk flops in 33 chains, $lengths"
