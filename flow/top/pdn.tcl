@@ -14,8 +14,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 3.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0 -extend_to_boundary
+# M8 and M9 carry each bump's current sideways to the tiles. With straps of 1.6 um every 25 um, the
+# static drop was 2.55% (VDD) and 2.67% (VSS) against the top's 2.5% share, peaking over the tiles
+# between the bump rows. Straps of 1.8 um, under the deck's 2 um width limit, every 12.5 um give
+# each rail 2.25 times the copper on both layers.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 4.45 -pitch 12.5 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 4.45 -pitch 12.5 -offset 6.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
