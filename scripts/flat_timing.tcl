@@ -1,8 +1,13 @@
 # Flat timing of the top with its sixteen tiles at one corner
 # Each level's final netlist and extracted SPEF, the tiles' by read_spef -path. Reports the worst
 # setup and hold slack of the distribution paths (sample port and mid-spine registers to the tiles'
-# input registers) and of the reorder paths (tiles' output registers to the mid-spine and decision
-# port registers), and of everything, and fails when any of them misses.
+# input registers), of the reorder paths (tiles' output registers to the mid-spine and decision
+# port registers) and of every path between registers, and fails when any of them misses.
+#
+# Paths from and to the block's ports are left to the top's own timing. The specification counts the
+# port budgets from the mean clock arrival at the port registers; flat, the SDC's reference is the
+# mean over every register, the tiles' million included, which lies about 70 ps later and is not the
+# specification's budget.
 
 set corner $::env(FLAT_CORNER)
 foreach library $::env(FLAT_LIBS) { read_liberty $library }
@@ -39,12 +44,20 @@ if {[llength $spine_sample] == 0 || [llength $spine_decision] == 0 || [llength $
     exit 1
 }
 
+# Register inputs: flops' and latches' data pins, and the clock gates' enables
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set register_inputs [concat [all_registers -data_pins] [get_pins -of_objects $gates -filter "name == ENA"]]
+if {[llength $gates] == 0} {
+    puts "FAIL no clock gates found"
+    exit 1
+}
+
 set report [open $::env(FLAT_REPORT) w]
 set failed 0
 foreach {name from through to} [list \
     distribution $spine_sample $tile_inputs {} \
     reorder {} $tile_outputs $spine_decision \
-    all {} {} {}] {
+    registers [all_registers -clock_pins] {} $register_inputs] {
     set options {}
     if {$from ne ""} { lappend options -from $from }
     if {$through ne ""} { lappend options -through $through }
