@@ -62,8 +62,12 @@ Test
 ----
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. There are 33 chains. Chains 0 to 31
-each run through the spine's core-domain flops and four tiles of one half row, and chain 32 holds
-the AXI-domain flops. The chains invert, because the scan flops have only an inverted output.
+each run through four tiles of one half row, from the outer tile to the centre, and then through
+some of the spine's core-domain flops; chain 32 holds the AXI-domain flops. The chains invert,
+because the scan flops have only an inverted output. All scan pins are on the south edge:
+``scan_in[0]`` to ``scan_in[15]`` under the west end tiles, ``scan_in[16]`` to ``scan_in[31]``
+under the east end tiles, and ``scan_en``, ``scan_in[32]`` and every ``scan_out`` in the centre.
+Each scan output is gated with ``scan_en`` and is 0 in functional mode.
 
 Power
 -----

@@ -43,7 +43,8 @@ scan_out        33      out             scan chain outputs
 
 The slave has no AxPROT inputs, since every register is open to every master. The scan ports are
 declared in the RTL and wired when the chains are stitched in the layout. In the RTL ``scan_out`` is
-zero.
+zero. In the layout each scan output leaves through an AND gate with ``scan_en``, so it is zero
+whenever ``scan_en`` is 0 there too.
 
 Stream timing
 -------------

@@ -308,8 +308,17 @@ Test
 
 Flops are scan flops, and SDFHx1's inverted output makes chains invert. Each tile has eight chains,
 stitched by location after global placement. At the top the chains of the four tiles of each half
-row are joined in series (32 chains), the spine's core-domain flops head these chains, and the
+row are joined in series (32 chains), the spine's core-domain flops follow these chains, and the
 AXI-domain flops form a 33rd chain. A shift simulation flushes every chain.
+
+The spine's flops follow the tiles' chains rather than head them, so that every tile input is wired
+as the RTL wires it: with the spine's flops at the heads, the first tile of each half row took its
+scan inputs from spine flops that the RTL does not show, and sign-off's equivalence checks failed
+on those 32 tile inputs. The tile chains run from the half rows' outer tiles to the centre, so
+their scan inputs enter at the south edge under the outer tiles, and the scan outputs, ``scan_en``
+and the AXI chain's input at the south centre. Every scan output, in the tile and at the top,
+leaves through an AND gate with ``scan_en``, so that it is 0 in functional operation, as the RTL
+ties it, and never unknown after reset, although most chains end on flops without reset.
 
 Verification
 ------------
