@@ -1,7 +1,8 @@
 # Scan outputs of the routed tile gated with scan_en, routed in place (laypnr's follow_edits)
-# Each scan_out pin is driven by a buffer from its chain's last flop. The buffer gives way to an AND
-# gate with scan_en, so that the pin stays low in functional operation, as the RTL ties it, and is
-# never unknown after reset, although most chains end on flops without reset. The gate's scan_en
+# Each scan_out pin is driven by a buffer of its own from its chain's last flop. An AND gate with
+# scan_en goes in ahead of that buffer, so that the pin stays low in functional operation, as the RTL
+# ties it, and is never unknown after reset, although most chains end on flops without reset. The
+# buffer stays, since sign-off wants a buffer between every port and its logic. The gate's scan_en
 # input comes from the net of scan_en's buffer tree that has a load nearest to it.
 foreach library $::env(TILE_LIBS) { read_liberty $library }
 read_db $::env(TILE_DB)
@@ -54,16 +55,18 @@ while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         utl::error FLW 981 "eco: scan_out\[$chain\] is not driven by a buffer"
     }
-    set from [[$driver findITerm A] getNet]
+    set buffer_input [$driver findITerm A]
+    set from [$buffer_input getNet]
     lassign [$driver getLocation] x y
-    set orient [$driver getOrient]
     set enable [nearest_enable $x $y]
-    odb::dbInst_destroy $driver
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     set gate [odb::dbInst_create $block [$db findMaster $::env(TILE_ECO_GATE)] "scan_out_gate_$chain"]
     [$gate findITerm A] connect $from
     [$gate findITerm B] connect $enable
-    [$gate findITerm Y] connect $port_net
-    $gate setOrient $orient
+    [$gate findITerm Y] connect $gated_net
+    $buffer_input disconnect
+    $buffer_input connect $gated_net
+    $gate setOrient [$driver getOrient]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     lappend gated "scan_out\[$chain\]:[$enable getName]"
