@@ -7,14 +7,14 @@
 set ::balance_parasitics global_routing
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# The repair's finishing step is left out. On the layout with the scan inputs at the die's ends and
-# the denser M8/M9 grid, it took the slow corner from +4.9 ps to -26.5 ps, inserting 13,563 buffers
-# on long bus wires, and setup then ended at -35.1 ps after hold repair. Without it the same
-# database ended the setup repair at +7.4 ps. On the layout before, the step had gained 1.2 ps.
+# Setup repair changes only the cells of failing paths. Left to size every cell together at its
+# end, it reached +11.4 ps at SS and then ended at -27.9 ps, with 13,407 buffers on long bus wires
+# that had met, in a run with the tiles' gated scan outputs (and likewise, -26.5 ps and 13,563
+# buffers, in a trial before it); in another trial it ended at +7.4 ps with none.
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing_helper -skip_last_gasp
+repair_timing_helper -few_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -5,7 +5,8 @@
 # quarter of the spine (west or east, north or south of its centre line) lie in bands of equal count
 # from south to north; each runs from the centre, where the last tiles and the scan pins are, out
 # along the outer half of its band and back along the inner half. Every scan output leaves through
-# an AND gate with scan_en, so that it stays low in functional operation, as the RTL ties it.
+# an AND gate with scan_en, so that it stays low in functional operation, as the RTL ties it, and
+# then a buffer of its own.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -97,7 +98,8 @@ proc tile_source_of {net} {
     return ""
 }
 
-# Drives a scan output port from a net through an AND gate with scan_en, at the port
+# Drives a scan output port from a net through an AND gate with scan_en and then a buffer of the
+# port's own, both at the port's end of the spine
 proc gate_scan_out {port from name} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -105,13 +107,19 @@ proc gate_scan_out {port from name} {
     $port disconnect
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$name]
     set gated [odb::dbNet_create $block scan_out_gated_$name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$name]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$name]
     [$gate findITerm A] connect $from
     [$gate findITerm B] connect $::scan_enable
     [$gate findITerm Y] connect $gated
-    $port connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $port connect $buffered
     set pin_box [[lindex [$port getBPins] 0] getBBox]
-    $gate setLocation [$pin_box xMin] $::spine_bottom
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation [$pin_box xMin] $::spine_bottom
+        $inst setPlacementStatus PLACED
+    }
     remove_unread_driver $old
 }
 set ::scan_enable [[$block findBTerm scan_en] getNet]
