@@ -1,10 +1,16 @@
-# Buffers at inputs of the routed top, routed in place (laypnr's follow_edits)
-# An input gets a buffer where it meets logic with none, which sign-off asks of every port, and
-# where it misses hold at FF with setup to spare at SS. One BUFx2 gives about 12 ps at FF and 20 ps
-# at SS, so an input needs 30 ps of setup slack for it.
+# Buffers at inputs of the routed top, and slower registers behind inputs short of hold, routed in
+# place (laypnr's follow_edits)
+# The slacks come from OpenROAD's wires, since laypnr's own extraction read hold at the sample inputs
+# 20 ps better than sign-off, whose figures OpenROAD's give to 0.1 ps (run top 106). An input gets a
+# buffer where it meets logic with none, which sign-off asks of every port, and where it misses the
+# hold margin at FF with setup to spare at SS: one BUFx2 at a sample input gave 9 to 14 ps of hold
+# at FF and cost 18 to 28 ps of setup at SS, so it needs 30 ps of setup slack. An input with less
+# setup slack that misses hold has its register swapped for SDFHx4, whose hold time is shorter:
+# 5.8 ps more hold at FF for 13 ps of setup at SS at smp_data[590], so it needs 16 ps of setup.
 foreach library $::env(TOP_LIBS) { read_liberty $library }
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 proc slacks {file} {
     set result {}
@@ -17,9 +23,26 @@ proc slacks {file} {
 }
 set hold [slacks $::env(TOP_HOLD_LIST)]
 set setup [slacks $::env(TOP_SETUP_LIST)]
+if {[dict size $hold] == 0 || [dict size $setup] == 0} { utl::error FLW 996 "eco: empty slack lists" }
+
+# The register that an input reaches through buffers alone, or ""
+proc register_behind {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+        if {[regexp {^(BUF|HB)} $master]} {
+            set found [register_behind [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
 
 follow_edits
 set added {}
+set swapped {}
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND}} { continue }
     set name [$port getName]
@@ -27,7 +50,18 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL" || ![dict exists $hold $name]} { continue }
     set loads [$net getITerms]
     set buffered [expr {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
-    set short [expr {[dict get $hold $name] < $::env(TOP_ECO_HOLD_MARGIN) && [dict get $setup $name] > 30}]
+    set short [expr {[dict get $hold $name] < $::env(TOP_ECO_HOLD_MARGIN)}]
+    set room [dict get $setup $name]
+    if {$buffered && $short && $room <= 30} {
+        if {[dict get $hold $name] < $::env(TOP_ECO_SWAP_BELOW) && $room > 16} {
+            set register [register_behind $net]
+            if {$register ne "" && [[$register getMaster] getName] ne $::env(TOP_ECO_REGISTER)} {
+                replace_cell [$register getName] $::env(TOP_ECO_REGISTER)
+                lappend swapped $name
+            }
+        }
+        continue
+    }
     if {$buffered && !$short} { continue }
     if {$buffered} {
         # For hold the buffer goes beside the input's one load, so that it drives no long wire.
@@ -43,7 +77,7 @@ foreach port [$block getBTerms] {
     lappend added $name
 }
 set result [follow_edits -detailed]
-utl::info FLW 995 "eco: [llength $added] input buffers, $result"
+utl::info FLW 995 "eco: [llength $added] input buffers, [llength $swapped] registers swapped, $result"
 
 # The in-place route takes the fill cells out, and every row must be filled again so that its
 # n-well reaches a tap.
