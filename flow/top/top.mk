@@ -159,26 +159,32 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/top/extract.tcl flow/top/net
 top-route: $(TOP_BUILD)/route.done
 
 # Final database, DEF and netlist, GDS with the tile's GDS merged
-# The inputs get buffers where they meet logic or miss hold at FF with setup to spare at SS, each
-# judged one corner a session as sign-off does, since the flow's repair with both corners loaded
-# left sample inputs up to 7 ps short of hold at FF. The flow's extraction reads hold at these
-# inputs 4 to 7 ps better than sign-off's, so the margin is 8 ps.
+# The inputs get buffers where they meet logic or miss hold at FF with setup to spare at SS, and
+# registers with a shorter hold time behind inputs that miss hold with less setup to spare. The
+# slacks come from OpenROAD's extraction and timer on the DEF, one corner a session as sign-off
+# does: the layout tool's own extraction read hold at the sample inputs 20 ps better than
+# sign-off's (run top 106), where OpenROAD's gave sign-off's figure to 0.1 ps. Buffers go in under
+# 5 ps of hold, for their own wires; registers are swapped under 2 ps.
+TOP_SLACK = TOP_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_SDC=$(TOP_SDC) \
+    TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules TOP_PLATFORM_RC=$(ASAP7_DIR)/setRC.tcl
+
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/top/net_names.tcl \
-    flow/top/port_slack.tcl $(TOP_ECO)
+    flow/top/port_slack_extracted.tcl $(TOP_ECO)
 	$(TOP_FLOW) do-finish
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	$(call layout_script,flow/top/final_names.tcl,$(TOP_REPORTS)/net_names.log)
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_NAMED_DB=$(TOP_BUILD)/dfse_final.odb TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
 	PLATFORM_DIR=$(ASAP7_DIR) $(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/final_extract.log)
-	TOP_LIBS='$(TOP_LIBS_FF)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
-	TOP_DELAY=min TOP_SLACK_LIST=$(TOP_REPORTS)/input_hold_FF.txt \
-	$(call layout_script,flow/top/port_slack.tcl,$(TOP_REPORTS)/input_hold_FF.log)
-	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
-	TOP_DELAY=max TOP_SLACK_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
-	$(call layout_script,flow/top/port_slack.tcl,$(TOP_REPORTS)/input_setup_SS.log)
+	$(TOP_SLACK) TOP_LIBS='$(TOP_LIBS_FF)' TOP_DELAY=min TOP_SLACK_LIST=$(TOP_REPORTS)/input_hold_FF.txt \
+	    openroad -exit flow/top/port_slack_extracted.tcl > $(TOP_REPORTS)/input_hold_FF.log 2>&1 \
+	    || { tail -20 $(TOP_REPORTS)/input_hold_FF.log; exit 1; }
+	$(TOP_SLACK) TOP_LIBS='$(TOP_LIBS_SS)' TOP_DELAY=max TOP_SLACK_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
+	    openroad -exit flow/top/port_slack_extracted.tcl > $(TOP_REPORTS)/input_setup_SS.log 2>&1 \
+	    || { tail -20 $(TOP_REPORTS)/input_setup_SS.log; exit 1; }
 	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	TOP_HOLD_LIST=$(TOP_REPORTS)/input_hold_FF.txt TOP_SETUP_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
-	TOP_ECO_HOLD_MARGIN=8 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+	TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SWAP_BELOW=2 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L \
+	TOP_ECO_REGISTER=SDFHx4_ASAP7_75t_R TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
 	$(call layout_script,$(TOP_ECO),$(TOP_REPORTS)/input_eco.log)
 	$(TOP_FLOW) do-gds
 	touch $@
@@ -206,15 +212,25 @@ $(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done flow/top/write_views.tcl
 top-views: $(TOP_BUILD)/views.done
 
 # Flat timing across both levels and routed track use
-# Each level's final netlist and SPEF, the tiles' SPEF by instance path, one corner a session.
+# Each level's final netlist and SPEF, the tiles' SPEF by instance path, one corner a session. The
+# top's wires are OpenROAD's extraction of its final DEF, as sign-off's are.
+TOP_OPENROAD_SPEF := $(TOP_BUILD)/dfse_final_openroad.spef
+
+$(TOP_OPENROAD_SPEF): $(TOP_BUILD)/final.done flow/top/extract_openroad.tcl
+	TOP_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_SPEF=$@.new \
+	TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules TOP_PLATFORM_RC=$(ASAP7_DIR)/setRC.tcl \
+	    openroad -exit flow/top/extract_openroad.tcl > $(TOP_REPORTS)/extract_openroad.log 2>&1 \
+	    || { tail -20 $(TOP_REPORTS)/extract_openroad.log; exit 1; }
+	mv $@.new $@
+
 .PHONY: top-flat-timing top-track-use
-top-flat-timing: $(TOP_BUILD)/views.done scripts/flat_timing.tcl
+top-flat-timing: $(TOP_BUILD)/views.done $(TOP_OPENROAD_SPEF) scripts/flat_timing.tcl
 	mkdir -p $(TOP_REPORTS)
 	rm -f $(TOP_REPORTS)/flat_*.txt*
 	status=0; for corner in SS FF; do \
 	    libs='$(ASAP7_SLOW_LIBS)'; [ $$corner = FF ] && libs='$(ASAP7_FAST_LIBS)'; \
 	    export FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TILE_NETLIST=$(TILE_VIEWS)/dfse_tile.v \
-	        FLAT_TOP_NETLIST=$(TOP_VIEWS)/dfse.v FLAT_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(TOP_VIEWS)/dfse_$$corner.spef \
+	        FLAT_TOP_NETLIST=$(TOP_VIEWS)/dfse.v FLAT_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(TOP_OPENROAD_SPEF) \
 	        FLAT_TILE_SPEF=$(TILE_VIEWS)/dfse_tile_$$corner.spef FLAT_REPORT=$(TOP_REPORTS)/flat_$$corner.txt; \
 	    $(LAYPNR) -exit -threads $(TOOL_THREADS) scripts/flat_timing.tcl > $(TOP_REPORTS)/flat_$${corner}.log 2>&1 \
 	        || status=1; \
