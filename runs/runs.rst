@@ -5,25 +5,29 @@ One row for each run that reached a stage worth keeping. Slacks are setup (WNS, 
 at FF, in the functional mode, in ps. Area is the cell area without taps and fill, in µm². Each run
 with a record has its own file in this folder.
 
-======== ======= ============== ====== ====== ====== ======== === ===== =============================
-Run      Commit  Stage reached  WNS    TNS    Hold   Overflow DRC Area  Record
-======== ======= ============== ====== ====== ====== ======== === ===== =============================
-tile 1a  (work)  detailed route +62.0* 0      −0.9*  0        0   9,421 001-tile-first-route.rst
-tile 1b  38177de detailed route +16.5  0      +8.6   0        0   9,183 001-tile-first-route.rst
-tile 1c  38177de sign-off quick +23.9† 0      +6.5†  0        0   9,183 002-tile-scan-out-buffers.rst
-tile 2   a3888b8 GDS, views     +16.8  0      +5.7   0        0   9,224 002-tile-scan-out-buffers.rst
-tile 2q  a3888b8 sign-off quick +23.8† 0      +7.6†  0        0   9,224 002-tile-scan-out-buffers.rst
-tile 3a  a3888b8 sign-off       +23.8† 0      +7.6†  0        0   9,224 003-tile-signoff.rst
-tile 3b  8427d82 sign-off       +23.8† 0      +7.6†  0        0   9,224 003-tile-signoff.rst
-tile 4   a45c7f8 sign-off PASS  +23.8† 0      +7.6†  0        0   9,224 004-tile-signoff-pass.rst
-top 100a (work)  placement      −173.1 −2,599 +27.8◦ 1,232‡   —   2,400 100-top-placement.rst
-top 100b e920893 placement      +49.0  0      +16.4◦ 10‡      —   2,671 100-top-placement.rst
-top 101c (work)  clock tree     −0.3   −0.7   +0.0   —        —   2,915 101-top-clock-tree.rst
-top 102  0f6128d detailed route −12.4  −646   +2.1   1        0   3,680 102-top-route.rst
-top 103  21ac04d sign-off quick +5.2†  0      −12.1† 1        0   3,680 103-top-signoff-quick.rst
-top 104  eb32ed1 sign-off quick +1.4†  0      +1.1†  0        0   3,492 104-top-input-eco.rst
-top 105  a49bd60 sign-off       +1.4†  0      +1.1†  0        0   3,492 105-top-signoff.rst
-======== ======= ============== ====== ====== ====== ======== === ===== =============================
+======== ======= ============== ====== ======= ====== ======== === ===== =============================
+Run      Commit  Stage reached  WNS    TNS     Hold   Overflow DRC Area  Record
+======== ======= ============== ====== ======= ====== ======== === ===== =============================
+tile 1a  (work)  detailed route +62.0* 0       −0.9*  0        0   9,421 001-tile-first-route.rst
+tile 1b  38177de detailed route +16.5  0       +8.6   0        0   9,183 001-tile-first-route.rst
+tile 1c  38177de sign-off quick +23.9† 0       +6.5†  0        0   9,183 002-tile-scan-out-buffers.rst
+tile 2   a3888b8 GDS, views     +16.8  0       +5.7   0        0   9,224 002-tile-scan-out-buffers.rst
+tile 2q  a3888b8 sign-off quick +23.8† 0       +7.6†  0        0   9,224 002-tile-scan-out-buffers.rst
+tile 3a  a3888b8 sign-off       +23.8† 0       +7.6†  0        0   9,224 003-tile-signoff.rst
+tile 3b  8427d82 sign-off       +23.8† 0       +7.6†  0        0   9,224 003-tile-signoff.rst
+tile 4   a45c7f8 sign-off PASS  +23.8† 0       +7.6†  0        0   9,224 004-tile-signoff-pass.rst
+tile 5   b942d60 sign-off PASS  +23.8† 0       +7.6†  0        0   9,225 005-tile-scan-out-gates.rst
+top 100a (work)  placement      −173.1 −2,599  +27.8◦ 1,232‡   —   2,400 100-top-placement.rst
+top 100b e920893 placement      +49.0  0       +16.4◦ 10‡      —   2,671 100-top-placement.rst
+top 101c (work)  clock tree     −0.3   −0.7    +0.0   —        —   2,915 101-top-clock-tree.rst
+top 102  0f6128d detailed route −12.4  −646    +2.1   1        0   3,680 102-top-route.rst
+top 103  21ac04d sign-off quick +5.2†  0       −12.1† 1        0   3,680 103-top-signoff-quick.rst
+top 104  eb32ed1 sign-off quick +1.4†  0       +1.1†  0        0   3,492 104-top-input-eco.rst
+top 105  a49bd60 sign-off       +1.4†  0       +1.1†  0        0   3,492 105-top-signoff.rst
+top 106a (work)  global route   −47.5  −10,131 −2.1   0        —   3,934 106-top-scan-tails-grid.rst
+top 106b ffffaba sign-off quick +4.7†  0       −5.3†  0        0   3,020 106-top-scan-tails-grid.rst
+top 106  c693d08 sign-off quick +5.8†  0       +1.0†  0        0   3,020 106-top-scan-tails-grid.rst
+======== ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
 come from the flow's stage reports. Figures marked * were timed without wire parasitics and are not
