@@ -159,29 +159,31 @@ clock gate from its kind, since Liberty gives it as a state table).
 
 The scan shift simulation (``scripts/scan_shift.py``) first traces every chain in the netlist, from
 ``scan_in[c]`` through buffers, inverters, scan flops and, at the top, the tiles' own chains, to
-``scan_out[c]``. A fork, a dead end, a chain that ends on another chain's output or a scan flop on no
-chain stops it there. It then writes a bench that holds ``scan_en`` at 1 and the resets asserted,
+``scan_out[c]``. A two-input gate whose other input is ``scan_en``, through buffers, counts as a
+buffer where ``scan_en`` = 1 makes it one: each scan output leaves through such an AND gate. A fork,
+a dead end, a chain that ends on another chain's output or a scan flop on no chain stops it there. It then writes a bench that holds ``scan_en`` at 1 and the resets asserted,
 clocks the netlist at 100 MHz from an unknown start, and shifts into every chain its own stream: 64
 alternating bits, a walking one and pseudo-random bits. The chain passes when its scan output shows
 exactly that stream after the traced number of cycles, with the traced inversion, and is unknown
 until then. The top runs flat, the spine's netlist with sixteen copies of the tile's (about 1.1
-million cells). On the routed top the whole target took 45 s, of which the simulation of 4,309
-cycles took about 10 s.
+million cells).
 
 =========================== ========= ========================================= ================
 Netlist                     Chains    Flops per chain                           Result
 =========================== ========= ========================================= ================
-Tile, routed                8         995 (chain 0, inverting), 996 (chains     pass
+Tile, routed (run tile 5)   8         995 (chain 0, inverting), 996 (chains     pass
                                       1 to 7); 7,967 in all
-Top, placed and routed      32 + 1    4,026 to 4,053 (chains 0 to 31: 46 to 69  pass
-                                      spine flops and four tile chains);
-                                      128 (chain 32, ``axi_clk``); 129,371
+Top, routed (run top 106)   32 + 1    4,026 to 4,058 (chains 0 to 31: four      pass
+                                      tile chains, then 46 to 74 spine flops);
+                                      128 (chain 32, ``axi_clk``); 129,390
                                       in all
 =========================== ========= ========================================= ================
 
-Chains 7, 9, 11, 13, 15, 17 to 19 and 21 to 23 invert at the top, because their flop count is odd.
-The placed netlist (stitched after global placement) and the final one gave the same figures. Until
-the top's final netlist exists, ``check-scan-top`` takes the placed one.
+Chains 0, 9 to 11, 13 to 15, 17 to 23, 26 and 31 invert at the top, because their flop count is
+odd. The top's flush takes 4,314 shift cycles. Until the top's final netlist exists,
+``check-scan-top`` takes the placed one; a placed netlist of run 106's first build passed as well.
+A copy of the routed tile's netlist whose first scan output gate takes its chain's own data on the
+``scan_en`` input stops the trace (``chain 0 has 0 successors``).
 
 The four-state reset check (``tb/dfse_xcheck_tb.sv``) starts ``dfse`` from unknown values with both
 resets asserted, releases them at edge 12, and runs 640 ``clk`` edges of traffic: sample words in
@@ -198,24 +200,22 @@ Design under test                                    Result
 ==================================================== =========================================
 RTL                                                  pass
 Spine RTL with the tile's synthesized netlist        pass
-Spine RTL with the tile's routed netlist             fail: ``scan_out`` unknown at edges 5 to 51
-Top's netlist with sixteen routed tiles              fail: ``scan_out`` unknown at edges 5 to 51
+Spine RTL with the tile's routed netlist (tile 5)    pass
+Top's netlist with sixteen routed tiles (top 106)    pass
 ==================================================== =========================================
 
 Random choices are seeded and drawn every cycle, so every form gets the same stimulus as long as
 it behaves like the RTL. All four gave the same 242 valid decision words. The top's netlist
 completed one write and one read fewer, because the RTL's slave answered a request at edge 4 of the
 unknown start, before the AXI reset had acted, where the netlist's readies were still unknown.
-Everything after that edge matched. The top ran both as placed and as routed, with the same
-result. The whole target takes about 75 s, of which the flat top's simulation is 8 s.
+Everything after that edge matched.
 
-The routed tile fails on ``scan_out`` alone, and this miss stays listed. In functional mode a scan
-output shows the last flop of its chain, and six of the tile's eight chains end on datapath flops
-without a reset (the input register, a window buffer and a survivor memory). They become known only
-once the tile has read its first words, 40 edges after the release. At the top, ``scan_out[32]``
-also stays unknown up to edge 18, since chain 32 ends on an AXI-domain flop. The RTL and the
-synthesized netlist tie ``scan_out`` low, so they pass. Either every chain must end on a flop with a
-reset, such as the tile's output register, or the scan output buffer must be gated by ``scan_en``.
+Until run tile 5 and run top 106, the routed tile and the top failed on ``scan_out`` alone,
+unknown at edges 5 to 51: in functional mode a scan output showed the last flop of its chain, and
+six of the tile's eight chains end on datapath flops without a reset (the input register, a window
+buffer and a survivor memory), as does chain 32 of the top on an AXI-domain flop. Every scan
+output now leaves through an AND gate with ``scan_en`` and a buffer, so it is 0 in functional mode,
+as the RTL ties it (run records tile 5 and top 106).
 
 Each check was seen to fail on a bad input, made outside ``rtl/`` and ``build/tile``:
 
@@ -315,5 +315,13 @@ Not covered
 * The window buffer's read index passes the end of the buffer in cycles whose sample nothing uses
   (``dfse_window_buffer``, index 0 and above ``W − 3``). The RTL then reads an unknown value, which
   synthesis takes as don't-care. The equivalence job therefore takes the reference's unknowns as
-  don't-care. Bounding the index in the RTL would remove this, and is left for the next RTL change,
-  since it would rebuild the routed tile.
+  don't-care. Bounding the index in the RTL would remove this. No report, review or failing test
+  asks for it, so it stays after the RTL freeze, and the routed tile stays as signed off.
+* The flat timing reads the top's wires from OpenROAD's extraction, as sign-off does, but the
+  tiles' from their views, which the layout tool extracted. That extraction read the top's long
+  clock trunk 20 to 30 ps faster at FF than sign-off's; the tile's clock wires are short, and the
+  tile's own sign-off times them with sign-off's extraction, but the flat figures across the tile
+  pins may still be a few ps optimistic.
+* The flat timing judges paths between registers; the port paths are the top's own sign-off, since
+  the flat session's budget reference is the mean over all registers, tiles included, not the port
+  registers' mean that the specification names.
