@@ -11,3 +11,16 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 991 "names: $renamed nets renamed apart from instances"
+
+# A net that keeps a port's name after the port moved to another net (the tile chains' last nets,
+# which the scan stitch hands to the spine's flops) reads as that port in the netlist, with two
+# drivers. Such nets take a suffix too.
+set ported 0
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        $net rename [$net getName]_chain
+        incr ported
+    }
+}
+utl::info FLW 992 "names: $ported nets renamed apart from ports they no longer reach"

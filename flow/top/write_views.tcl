@@ -6,6 +6,10 @@ read_db $::env(TOP_DB)
 
 # The timing model counts from the top's pins, so the SDC is read without the port driver.
 set ::env(TOP_VIEWS) 1
+# scan_en is left free, as in the layout flow: under the functional mode's case analysis the scan
+# outputs' AND gates are constant, and the model would lose the clock's arcs to scan_out, which the
+# shift mode and the scan paths between tiles need. Sign-off holds scan_en by each mode's own SDC.
+set ::env(SCAN_ENABLE_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
