@@ -71,7 +71,10 @@ foreach port [$block getBTerms] {
             -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_buffer -net_name eco_net
     } else {
-        insert_buffer -buffer_cell $::env(TOP_ECO_BUFFER) -net [get_nets [$net getName]] \
+        # A port's own buffer costs 29 ps at SS as BUFx2 in LVT (smp_valid, run top 108) and about
+        # 8 ps less in SLVT, which inputs with under 30 ps of setup slack get.
+        set cell [expr {$room < 30 ? $::env(TOP_ECO_FAST_BUFFER) : $::env(TOP_ECO_BUFFER)}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
             -buffer_name eco_buffer -net_name eco_net
     }
     lappend added $name
