@@ -183,7 +183,7 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/t
 	    || { tail -20 $(TOP_REPORTS)/input_setup_SS.log; exit 1; }
 	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	TOP_HOLD_LIST=$(TOP_REPORTS)/input_hold_FF.txt TOP_SETUP_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
-	TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SWAP_BELOW=2 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L \
+	TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SWAP_BELOW=2 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L TOP_ECO_FAST_BUFFER=BUFx2_ASAP7_75t_SL \
 	TOP_ECO_REGISTER=SDFHx4_ASAP7_75t_R TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
 	$(call layout_script,$(TOP_ECO),$(TOP_REPORTS)/input_eco.log)
 	$(TOP_FLOW) do-gds
