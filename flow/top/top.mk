@@ -98,6 +98,16 @@ top-image: $(TOP_BUILD)/place.done flow/top/image.tcl
 	openroad -exit flow/top/image.tcl > $(TOP_REPORTS)/image_doc.log 2>&1 || { tail -20 $(TOP_REPORTS)/image_doc.log; exit 1; }
 	ls -l $(TOP_IMAGE)
 
+# Picture of the routed top for the documents
+TOP_ROUTED_IMAGE := doc/images/dfse_routed.png
+
+.PHONY: top-image-routed
+top-image-routed: $(TOP_BUILD)/final.done flow/top/image_routed.tcl
+	TOP_IMAGE_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_IMAGE=$(TOP_ROUTED_IMAGE) \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/top/image_routed.tcl > $(TOP_REPORTS)/image_routed.log 2>&1 \
+	    || { tail -20 $(TOP_REPORTS)/image_routed.log; exit 1; }
+	ls -l $(TOP_ROUTED_IMAGE)
+
 # Floorplan targets of the placed top
 top-check-floorplan: $(TOP_BUILD)/place.done
 	$(PYTHON) scripts/check_top_floorplan.py $(TOP_BUILD)/dfse_placed.def --tile-lef $(TILE_LEF) \
