@@ -24,14 +24,15 @@ delay. The insertion delay per corner is measured on the routed macro and given 
 Corner   Mean insertion delay, clk pin    Source
          to the port registers
 ======== ================================ ====================================
-SS       542 ps                           routed top, run top 104, eb32ed1
-FF       324 ps                           routed top, run top 104, eb32ed1
+SS       550 ps                           routed top, run top 108, 86f9f00
+FF       339 ps                           routed top, run top 108, 86f9f00
 ======== ================================ ====================================
 
-These figures come from the routed top, whose timing checks pass in sign-off, but not yet from a
-signed-off layout. The port registers lie within 23 ps of the mean at SS and 8 ps at FF. The
-insertion delay is long because the top balances its registers to the tiles' own registers, about
-215 ps inside each tile's clock pin at SS.
+The figures are sign-off's reference arrivals on the routed top of run 108: the register nearest
+the mean clock arrival at both corners, from which sign-off counts the port budgets (549.8 ps at SS
+and 338.6 ps at FF). The sample and decision port registers lie between 6.1 ps before and 7.4 ps
+after it at both corners. The insertion delay is long because the top balances its registers to
+the tiles' own registers, about 217 ps inside each tile's clock pin at SS.
 
 Resets
 ------

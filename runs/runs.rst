@@ -27,6 +27,9 @@ top 105  a49bd60 sign-off       +1.4†  0       +1.1†  0        0   3,492 105
 top 106a (work)  global route   −47.5  −10,131 −2.1   0        —   3,934 106-top-scan-tails-grid.rst
 top 106b ffffaba sign-off quick +4.7†  0       −5.3†  0        0   3,020 106-top-scan-tails-grid.rst
 top 106  c693d08 sign-off quick +5.8†  0       +1.0†  0        0   3,020 106-top-scan-tails-grid.rst
+top 107  22ba605 sign-off, part +5.8†  0       +1.0†  0        0   3,020 107-top-signoff-stopped.rst
+top 108a e4ac0cb sign-off quick −5.1†  −74.6   +9.0†  0        0   3,040 108-top-signoff.rst
+top 108  86f9f00 sign-off PASS  +0.8†  0       +9.0†  0        0   3,040 108-top-signoff.rst
 ======== ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others

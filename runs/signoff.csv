@@ -1,4 +1,18 @@
 name,figure,value
+dfse,bench_latency_cycles,39
+dfse,bench_symbols_per_cycle,100
+dfse,cell_area_um2,3040.03
+dfse,core_area_um2,48961.4
+dfse,die_area_um2,314839
+dfse,excepted_endpoints,0
+dfse,exceptions,2
+dfse,hold_slack_ns,0.008957
+dfse,period_ns,0.941176
+dfse,power_mw,467.685
+dfse,setup_slack_ns,0.000818
+dfse,synth_cells,5321
+dfse,timed_endpoints,29023
+dfse,wire_length_um,1.44696e+06
 dfse_tile,cell_area_um2,9224.14
 dfse_tile,core_area_um2,14913.4
 dfse_tile,die_area_um2,15446.9
