@@ -43,8 +43,8 @@ scan_out        33      out             scan chain outputs
 
 The slave has no AxPROT inputs, since every register is open to every master. The scan ports are
 declared in the RTL and wired when the chains are stitched in the layout. In the RTL ``scan_out`` is
-zero. In the layout each scan output leaves through an AND gate with ``scan_en``, so it is zero
-whenever ``scan_en`` is 0 there too.
+zero. In the layout each scan output leaves through an AND gate with ``scan_en`` and a buffer, so it is
+zero whenever ``scan_en`` is 0 there too.
 
 Stream timing
 -------------
@@ -148,20 +148,20 @@ in the middle of a round, between two engines of tile 2.
 Collisions on one register
 --------------------------
 
-================================================ =============================================
-Case                                             Outcome
-================================================ =============================================
-Read and write handshakes of one register        the read returns the value before the write
+========================================= ============================================
+Case                                      Outcome
+========================================= ============================================
+Read and write handshakes of one register the read returns the value before the write
 at the same edge
-Commit at the same edge as a read of a          the read returns the value before the commit
+Commit at the same edge as a read of a    the read returns the value before the commit
 committed register
-Staging write after an accepted commit           changes only the staging register; the new
-                                                 value goes into use at the next commit
-Commit while an earlier one is busy              SLVERR, nothing changes
-Commit during a core reset                       SLVERR (see section Commit)
-Core reset during a busy period                  busy ends with the core reset
-AXI reset during a busy period                   busy goes on; an AXI reset never shortens it
-================================================ =============================================
+Staging write after an accepted commit    changes only the staging register; the new
+                                          value goes into use at the next commit
+Commit while an earlier one is busy       SLVERR, nothing changes
+Commit during a core reset                SLVERR (see section Commit)
+Core reset during a busy period           busy ends with the core reset
+AXI reset during a busy period            busy goes on; an AXI reset never shortens it
+========================================= ============================================
 
 There is only one write channel, so two writes never meet in one cycle.
 

@@ -116,19 +116,19 @@ tile's input register, and takes the rest of a window that spans two words from 
 makes one trellis step a cycle, so output word ``m`` is complete ``W`` steps after input word ``m``
 reaches the tile. The register stages from the sample pins to the decision pins are:
 
-========================================================================= ==========
-Stage                                                                     Registers
-========================================================================= ==========
-Sample port register                                                      1
-Mid-spine register (east-half tiles on the way in, west-half on the way out) 1
-Tile input register                                                       1
-Branch metric precompute                                                  1
-Trellis steps                                                             W
-Engine result register                                                    1
-Tile output register                                                      1
-Decision port register                                                    1
-Total                                                                     W + 7
-========================================================================= ==========
+============================================================================== =========
+Stage                                                                          Registers
+============================================================================== =========
+Sample port register                                                           1
+Mid-spine register (east-half tiles on the way in, west-half on the way out)   1
+Tile input register                                                            1
+Branch metric precompute                                                       1
+Trellis steps                                                                  W
+Engine result register                                                         1
+Tile output register                                                           1
+Decision port register                                                         1
+Total                                                                          W + 7
+============================================================================== =========
 
 Every word crosses exactly one mid-spine register, so the latency is the same for every word:
 55 cycles at ``O = 18`` and 39 at ``O = 12``, against the bound of 58. A word sampled on
@@ -317,8 +317,9 @@ scan inputs from spine flops that the RTL does not show, and sign-off's equivale
 on those 32 tile inputs. The tile chains run from the half rows' outer tiles to the centre, so
 their scan inputs enter at the south edge under the outer tiles, and the scan outputs, ``scan_en``
 and the AXI chain's input at the south centre. Every scan output, in the tile and at the top,
-leaves through an AND gate with ``scan_en``, so that it is 0 in functional operation, as the RTL
-ties it, and never unknown after reset, although most chains end on flops without reset.
+leaves through an AND gate with ``scan_en`` and then a buffer of its own, so that it is 0 in
+functional operation, as the RTL ties it, and never unknown after reset, although most chains end
+on flops without reset.
 
 Verification
 ------------
