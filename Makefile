@@ -36,8 +36,12 @@ signoff-function-tile:
 	$(SIGNOFF) run signoff/dfse_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function_tile
 
+# The top's mutants are the longest job of CI (31 minutes on 4 cores), and the tile's jobs end within
+# ten minutes, so the top takes more cores.
+SIGNOFF_TOP_CORES ?= 10
+
 signoff-function-top:
-	$(SIGNOFF) run signoff/dfse.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/dfse.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_TOP_CORES) \
 	    --out build/signoff/function_top
 
 # Early views of the placed tile, so that CI can synthesize the top and judge its constraints
