@@ -37,7 +37,9 @@ The whole sign-off ran at commit 86f9f00 on 14 cores, with ``--record``::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dfse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run took 104 minutes, most of them in DRC. ``runs/signoff.csv`` holds its figures (the tile's
+The run took 104 minutes, most of them in DRC. Its configuration tripled every tool's time-out
+(``patience = 3``); no DRC window took over 172 s, and a later commit drops the setting, since it
+only held CI's top function run, whose surviving mutants' proofs end at their time-out. ``runs/signoff.csv`` holds its figures (the tile's
 rows are those of run tile 4, whose figures run tile 5 repeats but for 0.7 µm² of cell area).
 
 ========================================= ================= =================
