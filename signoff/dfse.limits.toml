@@ -68,3 +68,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 58.0
+
+# Outline at RTL freeze: sixteen tiles at 58% starting utilization, the spine and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 316000.0

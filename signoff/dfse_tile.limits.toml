@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the scan netlist at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15500.0
