@@ -55,9 +55,8 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib) + "]",
         "mode: replace",
-        # The RTL reads the window buffer past its end in cycles whose sample nothing uses, which
-        # the RTL gives as unknown and synthesis takes as don't-care, so the check takes it so too.
-        "golden_x: dont_care",
+        # An unknown of the RTL is a value of its own, never a don't-care.
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: ['{args.clock}']",
         "constants: {" + constants + "}",

@@ -60,9 +60,13 @@ TILE_ROUTE_ECO_HOLD_MARGIN = 5
 TILE_LAYOUT_TOOL_SETTINGS = 'CTS_ARGS=$(TILE_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(TILE_ROUTE_ECO) \
     ROUTE_ECO_HOLD_MARGIN=$(TILE_ROUTE_ECO_HOLD_MARGIN)
 
+# The layout tool's command line for one script in a session of its own, for recipes that handle
+# its exit status themselves
+LAYOUT_COMMAND = $(LAYPNR) -exit -threads $(TOOL_THREADS)
+
 # $(call layout_script,SCRIPT,LOG): one script in a session of its own
 define layout_script
-	$(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	$(LAYOUT_COMMAND) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
 # Equivalence
@@ -85,8 +89,13 @@ endef
 TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 20 -apply_ndr none
 # Buffers at the routed top's inputs, routed in place (top_eco.tcl)
 TOP_ECO = $(abspath tools/top_eco.tcl)
+# Timing repair on the top's global routes changes only the cells of failing paths, with no new
+# buffers: with -few_cells alone, and with -skip_last_gasp or -repair_tns 0 added, its final row still
+# added 14,358 buffers and resized 30,641 cells on long bus wires that had met (5_1_grt.log of trial
+# builds); with -skip_buffering it resized 410 cells and left -1.5 ps at SS for the later stages.
+TOP_GRT_REPAIR_ARGS = -few_cells -skip_last_gasp -skip_buffering
 TOP_LAYOUT_TOOL_SETTINGS = 'CTS_ARGS=$(TOP_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(TILE_ROUTE_ECO) \
-    ROUTE_ECO_HOLD_MARGIN=$(TILE_ROUTE_ECO_HOLD_MARGIN)
+    ROUTE_ECO_HOLD_MARGIN=$(TILE_ROUTE_ECO_HOLD_MARGIN) 'GRT_REPAIR_ARGS=$(TOP_GRT_REPAIR_ARGS)'
 
 # Simulation of the project's own checks
 # $(call simulate,FOLDER,FILES,TOP,LOG): a four-state run of the file list FILES inside FOLDER. It

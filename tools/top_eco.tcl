@@ -48,8 +48,13 @@ foreach port [$block getBTerms] {
     set name [$port getName]
     set net [$port getNet]
     if {$net eq "NULL" || ![dict exists $hold $name]} { continue }
+    # A port is buffered when buffers alone load it: repair splits a wide input, such as smp_valid to
+    # its twenty registers, into a few buffers, and another buffer in front cost smp_valid 31 ps.
     set loads [$net getITerms]
-    set buffered [expr {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+    set buffered [expr {[llength $loads] > 0}]
+    foreach load $loads {
+        if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} { set buffered 0 }
+    }
     set short [expr {[dict get $hold $name] < $::env(TOP_ECO_HOLD_MARGIN)}]
     set room [dict get $setup $name]
     if {$buffered && $short && $room <= 30} {
@@ -63,6 +68,7 @@ foreach port [$block getBTerms] {
         continue
     }
     if {$buffered && !$short} { continue }
+    if {$buffered && [llength $loads] > 1} { continue }
     if {$buffered} {
         # For hold the buffer goes beside the input's one load, so that it drives no long wire.
         set load [lindex $loads 0]
@@ -71,10 +77,7 @@ foreach port [$block getBTerms] {
             -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_buffer -net_name eco_net
     } else {
-        # A port's own buffer costs 29 ps at SS as BUFx2 in LVT (smp_valid, run top 108) and about
-        # 8 ps less in SLVT, which inputs with under 30 ps of setup slack get.
-        set cell [expr {$room < 30 ? $::env(TOP_ECO_FAST_BUFFER) : $::env(TOP_ECO_BUFFER)}]
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        insert_buffer -buffer_cell $::env(TOP_ECO_BUFFER) -net [get_nets [$net getName]] \
             -buffer_name eco_buffer -net_name eco_net
     }
     lappend added $name
