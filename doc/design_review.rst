@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 statement of work and the plan. Each finding below came with a failing case worked by hand, and the
 plan was corrected before the RTL was written. A second review of the plan raised the port-timing
-case in the last row. The last column names the test or run that shows the fix holds, and its
-state at the time of writing.
+case in row 12. Rows 13 and 14 came from reading the signed-off layouts and their records, and
+changed the RTL after its freeze. The last column names the test or run that shows the fix holds,
+and its state at the time of writing.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +104,20 @@ state at the time of writing.
        give the insertion delay per corner.
      - The constraints of both levels, and sign-off's clocks and sdc checks, which hold port
        registers within 30 ps of the mean arrival and the budgets to that arrival.
+   * - 13
+     - ``smp_valid`` reached its registers through an AND gate with the reset stage and the port
+       buffer that a port meeting logic needs, inside the sample window of 612 ps of input delay.
+       Setup at SS missed by 5.1 ps until an SLVT port buffer went in (run top 108).
+     - serious
+     - ``smp_valid`` goes straight into its twenty registers, and a word that arrives in reset is
+       dropped after them by a registered copy of the reset stage. The top's hold buffers are LVT.
+     - Sign-off's slack check on run 110, the top's bench (cycle-exact behaviour), and run 109's
+       input slacks.
+   * - 14
+     - The window buffer's read index runs past the last entry in cycles whose sample nothing uses,
+       so the RTL reads an unknown and equivalence had to take it as don't-care. Without that
+       setting the job gave no answer in 1,405 s.
+     - minor
+     - The read is bounded and reads zero outside entries 1 to ``W − 3``. The equivalence jobs
+       take no don't-care from the RTL.
+     - The flow's equivalence job of the tile (run 109) and sign-off's equivalence check (run 110).

@@ -204,7 +204,10 @@ form the west half (columns 0 to 3) and tiles 8 to 15 the east half (columns 4 t
 in column ``t div 2``, north of the spine for even ``t`` and south for odd ``t``.
 
 * Samples go from the port register straight to the west tiles, and through the mid-spine register
-  to the east tiles.
+  to the east tiles. Every sample input and ``smp_valid`` meet a register and no gate first: the
+  sample window leaves each input about 300 ps of the cycle at SS and must still meet hold at FF.
+  Twenty copies of the registered valid flag, each ANDed with a registered copy of the reset stage,
+  zero the samples of an invalid word, or of a word that arrives in reset, after the register.
 * Decisions are collected as an OR of the tile outputs. The west half's OR is registered at
   mid-spine, then ORed with the east half's at the decision port register.
 * The scheduler is a modulo-``P`` word counter that drives the sixteen strobes, each timed for its
@@ -346,6 +349,14 @@ Sizing
 The first synthesis of the tile counted 61,700 cells at ``O = 12`` and 69,330 at ``O = 18`` (run
 record *Tile sizing at both overlaps*). Both lie far above the statement of work's 25,000 cells, and
 12 is nearer, so the design uses ``O = 12`` and its latency is 39 cycles. The planned size is
-corrected to the count, about 62,000 cells and 8,600 µm² of scan netlist a tile. At 58% starting
-utilization the tile is about 116 × 133 µm, and the die about 982 × 320 µm. With the spine the block
-holds about one million cells after layout.
+corrected to the count, about 62,000 cells and 8,600 µm² of scan netlist a tile. With the spine the
+block holds about one million cells after layout.
+
+The outline was fixed at RTL freeze from the scan netlist of the frozen tile, 8,643.4 µm² of cells.
+At 58% starting utilization that needs 14,902 µm² of core. A core 1.15 times as tall as wide, on the
+0.054 µm site and the 0.27 µm row, is 113.886 × 130.950 µm, and 1.08 µm to each die edge gives a
+tile of 116.046 × 133.110 µm (15,446.9 µm²). The top is two tile rows around a 49.95 µm spine with
+2.16 µm to the north and south edges, 320.490 µm tall, and eight tile columns with 3.024 µm to the
+west and east edges, six 6.048 µm channels and one 11.664 µm centre channel, 982.368 µm wide
+(314,839 µm², 3.07 to 1). Both outlines are fixed settings of the layout, so a netlist change moves
+the utilization and not the outline.

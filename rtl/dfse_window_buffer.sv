@@ -67,6 +67,8 @@ module dfse_window_buffer
   end
 
   // Read
-  assign sample = entry[read_index];
+  // The step counter runs from 0 to W + 2, past the buffer's last entry, in cycles whose sample
+  // nothing uses. The read is bounded, so those cycles read zero and no index leaves the buffer.
+  assign sample = read_index >= 6'd1 && read_index <= 6'(W - 3) ? entry[read_index] : '0;
 
 endmodule
