@@ -57,6 +57,9 @@ def main():
     parser.add_argument("def_file", help="routed DEF of the top")
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--output", help="report file")
+    # Global routing keeps at least 10% of every layer's tracks in reserve (flow/top/grt_layers.tcl),
+    # so a region that uses more than 90% of a layer is routed past the router's own plan.
+    parser.add_argument("--max-percent", type=float, default=90.0)
     args = parser.parse_args()
 
     with open(args.tile_lef) as handle:
@@ -77,6 +80,7 @@ def main():
             boxes[f"channel {index}-{index + 1} {row}"] = (left + width, bottom, right, bottom + height)
 
     used = {name: {layer: 0.0 for layer in LAYERS} for name in boxes}
+    worst = (0.0, "", "")
     for segment in segments(nets, units):
         if segment[0] not in LAYERS:
             continue
@@ -92,16 +96,20 @@ def main():
             tracks = across / pitches[layer]
             capacity = tracks * along
             share = 100.0 * used[name][layer] / capacity if capacity else 0.0
+            worst = max(worst, (share, name, layer))
             cells.append(f"{int(used[name][layer] / along):5d}/{int(tracks):4d} {share:3.0f}%")
         lines.append(f"{name:24s} {right - left:7.1f}x{top - bottom:6.1f} " + " ".join(f"{c:>14s}" for c in cells))
     lines.append("Each cell: mean routed tracks (signal and clock wire length over the region's length) / tracks "
                  "across the region, and the share of track length used. Supply straps are not counted.")
+    failed = worst[0] > args.max_percent
+    lines.append(f"{'FAIL' if failed else 'PASS'} track use: at most {worst[0]:.0f}% ({worst[2]} in {worst[1]}), "
+                 f"bar {args.max_percent:g}%")
     report = "\n".join(lines)
     print(report)
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(report + "\n")
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -13,6 +13,11 @@ foreach inst [$block getInsts] {
     regexp {(\d+)\D*$} [$inst getName] -> tile
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
+    # The top's outline is fixed for this tile size
+    lassign $::env(TOP_TILE_SIZE) fixed_width fixed_height
+    if {abs($width - $fixed_width) > 0.0005 || abs($height - $fixed_height) > 0.0005} {
+        error "tile [$master getName] is $width x $height um, the top's fixed outline takes $fixed_width x $fixed_height"
+    }
     set column [expr {$tile / 2}]
 
     set x [expr {$::env(TOP_EDGE_X) + $column * ($width + $::env(TOP_CHANNEL))}]

@@ -1,8 +1,8 @@
-# Die or core of dfse from the tile's LEF: prints "x0 y0 x1 y1" in um
-lassign $argv lef_file area
-set lef [open $lef_file]
-regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $lef] -> tile_width tile_height
-close $lef
+# Die or core of dfse from the tile's size: prints "x0 y0 x1 y1" in um. Run once at RTL freeze;
+# flow/top/config.mk holds its figures as fixed settings.
+#   TOP_TILE_SIZE="116.046 133.110" TOP_EDGE_X=... tclsh flow/top/outline.tcl die
+lassign $argv area
+lassign $env(TOP_TILE_SIZE) tile_width tile_height
 
 set width [expr {2 * $env(TOP_EDGE_X) + 8 * $tile_width + 6 * $env(TOP_CHANNEL) + $env(TOP_CENTRE_CHANNEL)}]
 set height [expr {2 * $env(TOP_EDGE_Y) + 2 * $tile_height + $env(TOP_SPINE_HEIGHT)}]
