@@ -14,8 +14,34 @@ TILE_FLOW = $(LAYOUT_MAKE) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
     WORK_HOME=$(TILE_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) \
     TILE_NETLIST=$(TILE_NETLIST) $(TILE_LAYOUT_TOOL_SETTINGS)
 
-.PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-eqcheck \
-    tile-eqcheck-synth tile-eqcheck-place tile-cts tile-grt tile-route tile-final tile-views tile-image FORCE
+.PHONY: tile-synth tile-synth-overlaps tile-floorplan tile-place tile-check-floorplan tile-equivalence \
+    tile-equivalence-synth tile-equivalence-place tile-cts tile-grt tile-route tile-final tile-views tile-image FORCE
+
+# $(call extract_openroad,LEFS,DEF,SPEF,LOG): OpenROAD's extraction of a final layout, as sign-off's
+define extract_openroad
+	EXTRACT_LEFS='$(1)' EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3).new EXTRACT_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	EXTRACT_PLATFORM_RC=$(ASAP7_DIR)/setRC.tcl openroad -exit flow/scripts/extract_openroad.tcl > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
+	mv $(3).new $(3)
+endef
+
+# $(call final_reports,LEFS,LIBS_SS,LIBS_FF,DEF,SPEF,SDC,SHIFT_SDC,FOLDER): timing of a final layout at
+# SS and FF in both modes, in OpenROAD on OpenROAD's extraction, one corner a session as sign-off,
+# the four sessions side by side
+define final_reports
+	rm -f $(8)/final_*_[SF][SF].txt
+	for corner in SS FF; do for mode in func shift; do \
+	    libs='$(2)'; [ $$corner = FF ] && libs='$(3)'; sdc=$(6); [ $$mode = shift ] && sdc=$(7); \
+	    FINAL_LEFS='$(1)' FINAL_LIBS="$$libs" FINAL_DEF=$(4) FINAL_SPEF=$(5) FINAL_SDC=$$sdc \
+	    FINAL_CORNER=$$corner FINAL_MODE=$$mode FINAL_REPORT=$(8)/final_$${mode}_$${corner} \
+	        openroad -exit flow/scripts/report_final.tcl > $(8)/final_$${mode}_$${corner}.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for report in $(8)/final_{func,shift}_{SS,FF}; do \
+	    test -s $$report.txt || { tail -20 $$report.log; status=1; }; \
+	done; exit $$status
+	cat $(8)/final_*_[SF][SF].txt
+endef
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
@@ -45,14 +71,11 @@ tile-synth-overlaps:
 	$(MAKE) --no-print-directory -f $(TILE_TOP_MAKEFILE) TILE_OVERLAP=18 tile-synth
 
 # Floorplan
-$(TILE_BUILD)/outline.mk: $(TILE_SYNTH)/counts.json flow/tile/outline.py
-	$(PYTHON) flow/tile/outline.py $< --output $@
-
-TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_BUILD)/outline.mk flow/tile/config.mk \
+TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) flow/tile/config.mk \
     flow/scripts/scan_replace.tcl flow/scripts/scan_common.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl \
     flow/scripts/rc.tcl
 
-$(TILE_BUILD)/floorplan.sha: FORCE $(TILE_BUILD)/outline.mk
+$(TILE_BUILD)/floorplan.sha: FORCE $(TILE_NETLIST)
 	$(call content_stamp,floorplan,$(TILE_FLOORPLAN_INPUTS))
 
 $(TILE_BUILD)/floorplan.done: $(TILE_BUILD)/floorplan.sha
@@ -86,16 +109,16 @@ tile-place: $(TILE_BUILD)/place.done
 # Floorplan and scan targets of the placed tile
 tile-check-floorplan: $(TILE_BUILD)/place.done
 	$(PYTHON) scripts/check_floorplan.py $(TILE_BUILD)/dfse_tile_placed.def \
-	    --settings flow/tile/config.mk --settings $(TILE_BUILD)/outline.mk
+	    --settings flow/tile/config.mk
 
 # Equivalence with the RTL, of the synthesized and of the placed, stitched netlist
-tile-eqcheck: tile-eqcheck-synth tile-eqcheck-place
+tile-equivalence: tile-equivalence-synth tile-equivalence-place
 
-tile-eqcheck-synth: $(TILE_NETLIST)
-	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/synth,rst=1)
+tile-equivalence-synth: $(TILE_NETLIST)
+	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_BUILD)/equivalence/synth,rst=1)
 
-tile-eqcheck-place: $(TILE_BUILD)/place.done
-	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/eqcheck/place,rst=1)
+tile-equivalence-place: $(TILE_BUILD)/place.done
+	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/equivalence/place,rst=1)
 
 # Stage reports
 # $(call tile_reports,DATABASE,PARASITICS,STAGE): timing at SS and FF in both modes and the clock
@@ -171,13 +194,21 @@ TILE_ECO = $(abspath tools/tile_eco.tcl)
 TILE_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
-$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done scripts/check_gds_pins.py $(TILE_ECO)
+# The final reports time the layout in OpenROAD on OpenROAD's extraction, as sign-off does: the
+# layout tool's extractor takes no via resistance, and its timer read the top's sample inputs 13 ps
+# worse than OpenROAD's on the same wires in a trial build.
+TILE_OPENROAD_SPEF := $(TILE_BUILD)/dfse_tile_openroad.spef
+
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done scripts/check_gds_pins.py $(TILE_ECO) flow/scripts/extract_openroad.tcl \
+    flow/scripts/report_final.tcl
 	$(TILE_FLOW) do-finish
 	TILE_LIBS='$(ASAP7_SLOW_LIBS)' TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_FINAL=$(TILE_RESULTS)/6_final \
 	TILE_ECO_GATE=AND2x2_ASAP7_75t_L TILE_FILL_CELLS='$(TILE_FILL_CELLS)' \
 	$(call layout_script,$(TILE_ECO),$(TILE_BUILD)/reports/scan_out_eco.log)
 	$(TILE_FLOW) do-gds
 	$(PYTHON) scripts/check_gds_pins.py $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
+	$(call extract_openroad,$(ASAP7_LEFS),$(TILE_RESULTS)/6_final.def,$(TILE_OPENROAD_SPEF),$(TILE_REPORTS)/extract_openroad.log)
+	$(call final_reports,$(ASAP7_LEFS),$(ASAP7_SLOW_LIBS),$(ASAP7_FAST_LIBS),$(TILE_RESULTS)/6_final.def,$(TILE_OPENROAD_SPEF),$(TILE_SDC),$(TILE_SHIFT_SDC),$(TILE_REPORTS))
 	touch $@
 
 tile-final: $(TILE_BUILD)/final.done
@@ -198,6 +229,7 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done flow/scripts/write_views.tcl
 	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_HANDOFF_VIEWS)/
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF_VIEWS)/dfse_tile.gds
 	cp $(TILE_RESULTS)/6_final.def $(TILE_HANDOFF_VIEWS)/dfse_tile.def
+	cp $(TILE_OPENROAD_SPEF) $(TILE_HANDOFF_VIEWS)/dfse_tile_openroad.spef
 	touch $@
 
 tile-views: $(TILE_BUILD)/views.done

@@ -16,7 +16,7 @@ TOP_THREADS ?= 6
 TILE_HANDOFF ?= $(PROJECT_ROOT)/build/tile/views
 TILE_VIEWS ?= $(TOP_BUILD)/tile_views
 TILE_VIEW_FILES = dfse_tile.lef dfse_tile.gds dfse_tile.v dfse_tile_SS.lib dfse_tile_TT.lib dfse_tile_FF.lib \
-    dfse_tile_SS.spef dfse_tile_FF.spef
+    dfse_tile_SS.spef dfse_tile_FF.spef dfse_tile_openroad.spef
 TILE_LEF ?= $(TILE_VIEWS)/dfse_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/dfse_tile_SS.lib
 TILE_LIB_FF ?= $(TILE_VIEWS)/dfse_tile_FF.lib
@@ -37,7 +37,11 @@ top-tile-views:
 
 # SLVT stays out of the top's layout. The spine is bound by its wires, and with SLVT barred the setup
 # repair after placement reached +51.9 ps at SS with 6% SLVT, against +65.5 ps with 24%.
-TOP_DONT_USE = $(LAYOUT_DONT_USE) *_ASAP7_75t_SL
+# Buffers and delay cells are LVT alone. The sample inputs get five or six hold buffers each, and an
+# RVT buffer's delay at SS is 1.86 to 1.94 times its delay at FF against 1.70 to 1.77 in LVT (BUFx2,
+# BUFx4, HB1xp67, HB2xp67), so RVT hold chains left the sample inputs 4 ps short of setup at SS with
+# 8 to 25 ps of hold at FF in a trial build.
+TOP_DONT_USE = $(LAYOUT_DONT_USE) *_ASAP7_75t_SL BUFx*_ASAP7_75t_R HB*_ASAP7_75t_R
 
 TOP_FLOW = $(LAYOUT_MAKE) 'DONT_USE_CELLS=$(TOP_DONT_USE)' NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
     WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
@@ -61,7 +65,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) flow/to
     flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/rc.tcl flow/scripts/rc.tcl flow/scripts/scan_replace.tcl \
     flow/scripts/scan_common.tcl
 
-$(TOP_BUILD)/floorplan.done: $(TOP_FLOORPLAN_INPUTS) $(TILE_LIB_FF) $(TILE_GDS)
+$(TOP_BUILD)/floorplan.done: $(TOP_FLOORPLAN_INPUTS) $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -178,13 +182,14 @@ top-route: $(TOP_BUILD)/route.done
 TOP_SLACK = TOP_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_SDC=$(TOP_SDC) \
     TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules TOP_PLATFORM_RC=$(ASAP7_DIR)/setRC.tcl
 
+# The final reports time the layout in OpenROAD on OpenROAD's extraction, as sign-off does.
+TOP_OPENROAD_SPEF := $(TOP_BUILD)/dfse_final_openroad.spef
+
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/top/net_names.tcl \
-    flow/top/port_slack_extracted.tcl $(TOP_ECO)
+    flow/top/port_slack_extracted.tcl $(TOP_ECO) flow/scripts/extract_openroad.tcl flow/scripts/report_final.tcl
 	$(TOP_FLOW) do-finish
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	$(call layout_script,flow/top/final_names.tcl,$(TOP_REPORTS)/net_names.log)
-	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_NAMED_DB=$(TOP_BUILD)/dfse_final.odb TOP_SPEF=$(TOP_BUILD)/dfse_final.spef \
-	PLATFORM_DIR=$(ASAP7_DIR) $(call layout_script,flow/top/extract.tcl,$(TOP_REPORTS)/final_extract.log)
 	$(TOP_SLACK) TOP_LIBS='$(TOP_LIBS_FF)' TOP_DELAY=min TOP_SLACK_LIST=$(TOP_REPORTS)/input_hold_FF.txt \
 	    openroad -exit flow/top/port_slack_extracted.tcl > $(TOP_REPORTS)/input_hold_FF.log 2>&1 \
 	    || { tail -20 $(TOP_REPORTS)/input_hold_FF.log; exit 1; }
@@ -193,10 +198,12 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/top/final_names.tcl flow/t
 	    || { tail -20 $(TOP_REPORTS)/input_setup_SS.log; exit 1; }
 	TOP_LIBS='$(TOP_LIBS_SS)' TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_FINAL=$(TOP_RESULTS)/6_final \
 	TOP_HOLD_LIST=$(TOP_REPORTS)/input_hold_FF.txt TOP_SETUP_LIST=$(TOP_REPORTS)/input_setup_SS.txt \
-	TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SWAP_BELOW=2 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L TOP_ECO_FAST_BUFFER=BUFx2_ASAP7_75t_SL \
+	TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SWAP_BELOW=2 TOP_ECO_BUFFER=BUFx2_ASAP7_75t_L \
 	TOP_ECO_REGISTER=SDFHx4_ASAP7_75t_R TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
 	$(call layout_script,$(TOP_ECO),$(TOP_REPORTS)/input_eco.log)
 	$(TOP_FLOW) do-gds
+	$(call extract_openroad,$(ASAP7_LEFS) $(TILE_LEF),$(TOP_RESULTS)/6_final.def,$(TOP_OPENROAD_SPEF),$(TOP_REPORTS)/extract_openroad.log)
+	$(call final_reports,$(ASAP7_LEFS) $(TILE_LEF),$(TOP_LIBS_SS),$(TOP_LIBS_FF),$(TOP_RESULTS)/6_final.def,$(TOP_OPENROAD_SPEF),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_REPORTS))
 	touch $@
 
 top-final: $(TOP_BUILD)/final.done
@@ -223,26 +230,17 @@ top-views: $(TOP_BUILD)/views.done
 
 # Flat timing across both levels and routed track use
 # Each level's final netlist and SPEF, the tiles' SPEF by instance path, one corner a session. The
-# top's wires are OpenROAD's extraction of its final DEF, as sign-off's are.
-TOP_OPENROAD_SPEF := $(TOP_BUILD)/dfse_final_openroad.spef
-
-$(TOP_OPENROAD_SPEF): $(TOP_BUILD)/final.done flow/top/extract_openroad.tcl
-	TOP_LEFS='$(ASAP7_LEFS) $(TILE_LEF)' TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_SPEF=$@.new \
-	TOP_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules TOP_PLATFORM_RC=$(ASAP7_DIR)/setRC.tcl \
-	    openroad -exit flow/top/extract_openroad.tcl > $(TOP_REPORTS)/extract_openroad.log 2>&1 \
-	    || { tail -20 $(TOP_REPORTS)/extract_openroad.log; exit 1; }
-	mv $@.new $@
-
+# wires of both levels are OpenROAD's extraction of their final DEFs, as sign-off's are.
 .PHONY: top-flat-timing top-track-use
-top-flat-timing: $(TOP_BUILD)/views.done $(TOP_OPENROAD_SPEF) scripts/flat_timing.tcl
+top-flat-timing: $(TOP_BUILD)/views.done $(TILE_VIEWS)/dfse_tile_openroad.spef scripts/flat_timing.tcl
 	mkdir -p $(TOP_REPORTS)
 	rm -f $(TOP_REPORTS)/flat_*.txt*
 	status=0; for corner in SS FF; do \
 	    libs='$(ASAP7_SLOW_LIBS)'; [ $$corner = FF ] && libs='$(ASAP7_FAST_LIBS)'; \
 	    export FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TILE_NETLIST=$(TILE_VIEWS)/dfse_tile.v \
 	        FLAT_TOP_NETLIST=$(TOP_VIEWS)/dfse.v FLAT_SDC=$(TOP_SDC) FLAT_TOP_SPEF=$(TOP_OPENROAD_SPEF) \
-	        FLAT_TILE_SPEF=$(TILE_VIEWS)/dfse_tile_$$corner.spef FLAT_REPORT=$(TOP_REPORTS)/flat_$$corner.txt; \
-	    $(LAYPNR) -exit -threads $(TOOL_THREADS) scripts/flat_timing.tcl > $(TOP_REPORTS)/flat_$${corner}.log 2>&1 \
+	        FLAT_TILE_SPEF=$(TILE_VIEWS)/dfse_tile_openroad.spef FLAT_REPORT=$(TOP_REPORTS)/flat_$$corner.txt; \
+	    $(LAYOUT_COMMAND) scripts/flat_timing.tcl > $(TOP_REPORTS)/flat_$${corner}.log 2>&1 \
 	        || status=1; \
 	done; \
 	cat $(TOP_REPORTS)/flat_SS.txt $(TOP_REPORTS)/flat_FF.txt; exit $$status
