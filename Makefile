@@ -8,15 +8,16 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
-.PHONY: help ci signoff-checks ci-layout signoff-function-tile signoff-function-top tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
+.PHONY: help ci signoff-checks check-slvt-share check-ir-share ci-layout signoff-function-tile signoff-function-top tile-place-views model-test cases signoff-function signoff-early signoff signoff-tile signoff-top
 
 help:
 	@echo "make ci            what CI runs: model checks, bench, tile placement, equivalence, early sign-off"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make tile-place    tile through global placement (build/tile)"
 	@echo "make top-place     top through global placement (build/top)"
-	@echo "make signoff       every level from RTL to GDS, then sign-off"
+	@echo "make signoff       both levels from RTL to GDS, both sign-off runs and every own check"
 
 # Reference model
 model-test:
@@ -72,12 +73,30 @@ signoff-tile: tile-final
 signoff-top: top-final
 	$(SIGNOFF) run signoff/dfse.toml
 
-# The project's own checks beside the sign-off command: scan flush at both levels and the
-# four-state reset check
+# Acceptance: both levels from RTL to GDS, both sign-off runs and every own check, from an empty build
+# folder. The tile's sign-off and own checks run beside the top's layout, and the top's beside its
+# own checks. SIGNOFF_FLAGS takes --record or --release; sign-off takes only one of them in a run,
+# since a release compares its figures with the record.
+SIGNOFF_FLAGS ?=
+ACCEPTANCE_LAYOUT_THREADS ?= 8
+
+signoff:
+	$(PYTHON) scripts/acceptance.py --python $(PYTHON) --make '$(MAKE)' --signoff '$(SIGNOFF)' --signoff-flags='$(SIGNOFF_FLAGS)' \
+	    --layout-threads $(ACCEPTANCE_LAYOUT_THREADS) --out build/acceptance
+
+# The project's own checks beside the sign-off command
 signoff-checks: tile-final top-final
 	$(MAKE) --no-print-directory -k check-scan-tile check-scan-top check-xprop
 
-signoff: signoff-tile signoff-top signoff-checks
+# SLVT share of the tile and of the top with its sixteen tiles, at most 25% of cells
+check-slvt-share:
+	$(call need_file,$(TILE_RESULTS)/6_final.def,tile-final)
+	$(call need_file,$(TOP_RESULTS)/6_final.def,top-final)
+	$(PYTHON) scripts/vt_share.py --tile-def $(TILE_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def
+
+# Static IR drop of tile and top added on each rail, at most 3%, from both sign-off runs
+check-ir-share:
+	$(PYTHON) scripts/ir_share.py --tile build/signoff/dfse_tile/report.json --top build/signoff/dfse/report.json
 
 # CI: the two function runs and the tile's layout steps go side by side. They start as separate
 # make runs, since a parallel make would hand its job slots to the layout flow's own make, which
@@ -98,5 +117,5 @@ ci: model-test
 ci-layout:
 	$(MAKE) --no-print-directory tile-place
 	$(MAKE) --no-print-directory tile-check-floorplan
-	$(MAKE) --no-print-directory tile-eqcheck
+	$(MAKE) --no-print-directory tile-equivalence
 	$(MAKE) --no-print-directory signoff-early
