@@ -312,16 +312,14 @@ Not covered
 * Strobes that come at other than round intervals, and markers closer than the commit busy time,
   are never driven, since the interface description gives no outcome for them.
 * The mutants listed above as surviving stay so, because no allowed input shows them.
-* The window buffer's read index passes the end of the buffer in cycles whose sample nothing uses
-  (``dfse_window_buffer``, index 0 and above ``W − 3``). The RTL then reads an unknown value, which
-  synthesis takes as don't-care. The equivalence job therefore takes the reference's unknowns as
-  don't-care. Bounding the index in the RTL would remove this. No report, review or failing test
-  asks for it, so it stays after the RTL freeze, and the routed tile stays as signed off.
-* The flat timing reads the top's wires from OpenROAD's extraction, as sign-off does, but the
-  tiles' from their views, which the layout tool extracted. That extraction read the top's long
-  clock trunk 20 to 30 ps faster at FF than sign-off's; the tile's clock wires are short, and the
-  tile's own sign-off times them with sign-off's extraction, but the flat figures across the tile
-  pins may still be a few ps optimistic.
+* The window buffer's read is bounded, so the cycles whose sample nothing uses read zero
+  (``dfse_window_buffer``, index 0 and above ``W − 3``). The equivalence jobs take every unknown of
+  the RTL as a value of its own (``golden_x: free``), and the synthesized tile proves equal under
+  it. The same job on the RTL before the bound gave no answer after 1,405 s (run record
+  *Closure fixes and trial builds*).
+* The flat timing reads the wires of both levels from OpenROAD's extraction of their final DEFs,
+  as sign-off does. The layout tool's own extractor takes no via resistance, and read the top's
+  long clock trunk 20 to 30 ps faster at FF than sign-off's.
 * The flat timing judges paths between registers; the port paths are the top's own sign-off, since
   the flat session's budget reference is the mean over all registers, tiles included, not the port
   registers' mean that the specification names.

@@ -44,7 +44,7 @@ Die                                 116.0 × 133.1 µm
 Placed cells, synthesized cells     68,036, 61,700
 =================================== =============================
 
-The flow's own equivalence of the placed, stitched netlist (``tile-eqcheck-place``) gave no answer
+The flow's own equivalence of the placed, stitched netlist (``tile-equivalence-place``, then named after the tool) gave no answer
 on this RTL. It ran out of its 30-minute budget with 5,382 register inputs unpaired, the output
 register's data among them, and it stayed undecided with the reset named (``rst`` held for three
 ticks) and with registers that no reset sets left free after it. An earlier RTL had passed the

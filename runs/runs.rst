@@ -30,11 +30,24 @@ top 106  c693d08 sign-off quick +5.8†  0       +1.0†  0        0   3,020 106
 top 107  22ba605 sign-off, part +5.8†  0       +1.0†  0        0   3,020 107-top-signoff-stopped.rst
 top 108a e4ac0cb sign-off quick −5.1†  −74.6   +9.0†  0        0   3,040 108-top-signoff.rst
 top 108  86f9f00 sign-off PASS  +0.8†  0       +9.0†  0        0   3,040 108-top-signoff.rst
+top 109a 2c6a1a6 GDS, views     −13.7§ —       +9.6§  0        0   5,067 109-closure-fixes.rst
+top 109b 3e0cfab GDS, views     −4.1§  —       +7.8§  0        0   3,079 109-closure-fixes.rst
+top 109c 67aabb2 sign-off quick +14.8† 0       +9.2†  0        0   3,090 109-closure-fixes.rst
+tile 110 9c74bf7 sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 110-closure-build.rst
+top 110  9c74bf7 sign-off FAIL  +14.8† 0       +9.2†  0        0   3,090 110-closure-build.rst
 ======== ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
 come from the flow's stage reports. Figures marked * were timed without wire parasitics and are not
-valid. Run 1a used uncommitted RTL from before commit 38177de. DRC is the router's count.
+valid. Run 1a used uncommitted RTL from before commit 38177de. DRC is the router's count. Figures
+marked § are the sample inputs' worst slacks before the input ECO, from OpenSTA on OpenROAD's
+extraction (trial builds of run 109).
+
+Runs 109 and 110 name commits (2c6a1a6, 3e0cfab, 67aabb2, 7b9ec7b, a935f3b, 6d9217f, 9c74bf7,
+21bf8c4, 869a30e) of a line of history that was not kept. Their changes landed together as commits
+ecb3116 to 1a82228: the RTL of 869a30e is that of e576853, and the flow and checks of 9c74bf7 are
+those of 1a82228 but for the order fix of 21bf8c4 (the top's sign-off after the tile's). Run 111
+rebuilt 1a82228 from an empty folder.
 
 Top runs: slacks come from the top's own stage reports, one corner a session, and the hold of a
 placement (◦) is at SS with ideal clocks. Overflow marked ‡ is a trial global route of the
