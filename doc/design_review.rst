@@ -111,8 +111,8 @@ and its state at the time of writing.
      - serious
      - ``smp_valid`` goes straight into its twenty registers, and a word that arrives in reset is
        dropped after them by a registered copy of the reset stage. The top's hold buffers are LVT.
-     - Sign-off's slack check on run 110, the top's bench (cycle-exact behaviour), and run 109's
-       input slacks.
+     - Sign-off's slack check on runs 110 and 111, the top's bench (cycle-exact behaviour), and
+       run 109's input slacks.
    * - 14
      - The window buffer's read index runs past the last entry in cycles whose sample nothing uses,
        so the RTL reads an unknown and equivalence had to take it as don't-care. Without that
@@ -120,4 +120,5 @@ and its state at the time of writing.
      - minor
      - The read is bounded and reads zero outside entries 1 to ``W − 3``. The equivalence jobs
        take no don't-care from the RTL.
-     - The flow's equivalence job of the tile (run 109) and sign-off's equivalence check (run 110).
+     - The flow's equivalence job of the tile (run 109) and sign-off's equivalence check (runs 110
+       and 111).

@@ -171,16 +171,16 @@ million cells).
 =========================== ========= ========================================= ================
 Netlist                     Chains    Flops per chain                           Result
 =========================== ========= ========================================= ================
-Tile, routed (run tile 5)   8         995 (chain 0, inverting), 996 (chains     pass
+Tile, routed (run 111)      8         995 (chain 0, inverting), 996 (chains     pass
                                       1 to 7); 7,967 in all
-Top, routed (run top 106)   32 + 1    4,026 to 4,058 (chains 0 to 31: four      pass
-                                      tile chains, then 46 to 74 spine flops);
-                                      128 (chain 32, ``axi_clk``); 129,390
-                                      in all
+Top, routed (run 111)       32 + 1    4,024 to 4,059 (chains 0 to 31: four      pass
+                                      tile chains, then a segment of spine
+                                      flops); 128 (chain 32, ``axi_clk``);
+                                      129,391 in all
 =========================== ========= ========================================= ================
 
-Chains 0, 9 to 11, 13 to 15, 17 to 23, 26 and 31 invert at the top, because their flop count is
-odd. The top's flush takes 4,314 shift cycles. Until the top's final netlist exists,
+Chains 1, 3, 5, 7, 8, 12, 16, 18, 21, 26 and 27 invert at the top (run 111), because their flop
+count is odd. The top's flush takes 4,315 shift cycles. Until the top's final netlist exists,
 ``check-scan-top`` takes the placed one; a placed netlist of run 106's first build passed as well.
 A copy of the routed tile's netlist whose first scan output gate takes its chain's own data on the
 ``scan_en`` input stops the trace (``chain 0 has 0 successors``).
@@ -200,8 +200,8 @@ Design under test                                    Result
 ==================================================== =========================================
 RTL                                                  pass
 Spine RTL with the tile's synthesized netlist        pass
-Spine RTL with the tile's routed netlist (tile 5)    pass
-Top's netlist with sixteen routed tiles (top 106)    pass
+Spine RTL with the tile's routed netlist (run 111)   pass
+Top's netlist with sixteen routed tiles (run 111)    pass
 ==================================================== =========================================
 
 Random choices are seeded and drawn every cycle, so every form gets the same stimulus as long as
