@@ -35,6 +35,8 @@ top 109b 3e0cfab GDS, views     −4.1§  —       +7.8§  0        0   3,079 1
 top 109c 67aabb2 sign-off quick +14.8† 0       +9.2†  0        0   3,090 109-closure-fixes.rst
 tile 110 9c74bf7 sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 110-closure-build.rst
 top 110  9c74bf7 sign-off FAIL  +14.8† 0       +9.2†  0        0   3,090 110-closure-build.rst
+tile 111 1a82228 sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 111-release-build.rst
+top 111  1a82228 sign-off PASS  +14.8† 0       +9.2†  0        0   3,090 111-release-build.rst
 ======== ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
