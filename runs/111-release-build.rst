@@ -253,3 +253,6 @@ Left out or not run
   run and passed (all three branches, 23 minutes); in it the top's second mutant proof was stopped
   at 13 of its 15 minutes, when memory ran down to 1 GB, and its first ran out of time, so the
   mutant check there passed on its raw score, as in the release run.
+* CI at commit 6a3903c, which gives the layout flow's and the kit's folders a default, ran alone
+  from 15:07 in a clean clone under ``env -i`` (empty HOME, no FLOW_HOME or PDK_ROOT) and passed
+  all three branches in 22 minutes.
