@@ -256,3 +256,10 @@ Left out or not run
 * CI at commit 6a3903c, which gives the layout flow's and the kit's folders a default, ran alone
   from 15:07 in a clean clone under ``env -i`` (empty HOME, no FLOW_HOME or PDK_ROOT) and passed
   all three branches in 22 minutes.
+* The project's CI at commit 0d294ed stopped after 5 s at the model tests: its first ``python3`` on
+  ``PATH`` was not the system Python, and ``.ci/run`` had put the distribution's pytest into the
+  system Python only. Commits bcce782 and d4cf156 install pytest and KLayout's Python module into
+  the first ``python3`` on ``PATH`` and stop when either is still missing there (seen to stop on a
+  ``python3`` without pytest). CI at d4cf156 then ran alone from 15:33 in a clean clone under
+  ``env -i`` with an empty HOME and that ``PATH`` and passed all three branches in 21 minutes. Neither
+  commit touches the design, the flow or the sign-off figures.
