@@ -234,6 +234,25 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done flow/scripts/write_views.tcl
 
 tile-views: $(TILE_BUILD)/views.done
 
+# Hand-off constraints
+# Each mode's SDC at SS, TT and FF with every port budget in numbers, written from the final layout's
+# timing session, and the layout timed again with them against the project's SDC
+# (scripts/handoff_sdc.py, flow/scripts/handoff_sdc.tcl). Three sessions side by side.
+HANDOFF_SDC_JOBS ?= 3
+LAYOUT_COMMIT = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain --untracked-files=no), with uncommitted changes)
+TILE_HANDOFF_SDC := $(TILE_BUILD)/handoff_sdc
+
+.PHONY: tile-handoff-sdc
+$(TILE_BUILD)/handoff_sdc.done: $(TILE_BUILD)/final.done flow/scripts/handoff_sdc.tcl scripts/handoff_sdc.py \
+    $(TILE_SDC) $(TILE_SHIFT_SDC)
+	$(PYTHON) scripts/handoff_sdc.py build --level dfse_tile --lefs $(ASAP7_LEFS) --libs-SS $(ASAP7_SLOW_LIBS) \
+	    --libs-TT $(ASAP7_TYPICAL_LIBS) --libs-FF $(ASAP7_FAST_LIBS) --def $(TILE_RESULTS)/6_final.def \
+	    --spef $(TILE_OPENROAD_SPEF) --sdc-func $(TILE_SDC) --sdc-shift $(TILE_SHIFT_SDC) --commit '$(LAYOUT_COMMIT)' \
+	    --out $(TILE_HANDOFF_SDC) --jobs $(HANDOFF_SDC_JOBS)
+	touch $@
+
+tile-handoff-sdc: $(TILE_BUILD)/handoff_sdc.done
+
 # Picture of the routed tile
 TILE_IMAGE := doc/images/dfse_tile.png
 

@@ -228,6 +228,20 @@ $(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done flow/top/write_views.tcl
 
 top-views: $(TOP_BUILD)/views.done
 
+# Hand-off constraints, as the tile's (tile.mk), with the tile's views of each corner
+TOP_HANDOFF_SDC := $(TOP_BUILD)/handoff_sdc
+
+.PHONY: top-handoff-sdc
+$(TOP_BUILD)/handoff_sdc.done: $(TOP_BUILD)/final.done flow/scripts/handoff_sdc.tcl scripts/handoff_sdc.py \
+    $(TOP_SDC) $(TOP_SHIFT_SDC)
+	$(PYTHON) scripts/handoff_sdc.py build --level dfse --lefs $(ASAP7_LEFS) $(TILE_LEF) --libs-SS $(TOP_LIBS_SS) \
+	    --libs-TT $(ASAP7_TYPICAL_LIBS) $(TILE_VIEWS)/dfse_tile_TT.lib --libs-FF $(TOP_LIBS_FF) \
+	    --def $(TOP_RESULTS)/6_final.def --spef $(TOP_OPENROAD_SPEF) --sdc-func $(TOP_SDC) --sdc-shift $(TOP_SHIFT_SDC) \
+	    --commit '$(LAYOUT_COMMIT)' --out $(TOP_HANDOFF_SDC) --jobs $(HANDOFF_SDC_JOBS)
+	touch $@
+
+top-handoff-sdc: $(TOP_BUILD)/handoff_sdc.done
+
 # Flat timing across both levels and routed track use
 # Each level's final netlist and SPEF, the tiles' SPEF by instance path, one corner a session. The
 # wires of both levels are OpenROAD's extraction of their final DEFs, as sign-off's are.
