@@ -11,6 +11,6 @@ handoff:
 	$(PYTHON) scripts/handoff.py --run '$(HANDOFF_RUN)' --commit-file $(HANDOFF_COMMIT_FILE) --out $(HANDOFF_DIR) \
 	    --tile-views $(TILE_VIEWS) $(TILE_HANDOFF_VIEWS) \
 	    --level name=dfse_tile results=$(TILE_RESULTS) views=$(TILE_HANDOFF_VIEWS) \
-	        spef=$(TILE_HANDOFF_VIEWS)/dfse_tile_openroad.spef sdc=$(TILE_SDC) shift_sdc=$(TILE_SHIFT_SDC) \
+	        spef=$(TILE_HANDOFF_VIEWS)/dfse_tile_openroad.spef sdc=$(TILE_HANDOFF_SDC) \
 	    --level name=dfse results=$(TOP_RESULTS) views=$(TOP_VIEWS) \
-	        spef=$(TOP_OPENROAD_SPEF) sdc=$(TOP_SDC) shift_sdc=$(TOP_SHIFT_SDC)
+	        spef=$(TOP_OPENROAD_SPEF) sdc=$(TOP_HANDOFF_SDC)

@@ -10,8 +10,13 @@ import sys
 import klayout.db as db
 
 from check_gds_pins import LABEL_DATATYPE, METAL_LAYERS, PIN_DATATYPE
+from handoff_sdc import check_text as sdc_problems
 
-LEVEL_KEYS = ("name", "results", "views", "spef", "sdc", "shift_sdc")
+LEVEL_KEYS = ("name", "results", "views", "spef", "sdc")
+MODES = (("func", "functional mode"), ("shift", "scan shift mode"))
+CORNERS = ("SS", "TT", "FF")
+# The hand-off SDC's comparison with the project's SDC on the same layout
+SDC_TIMING = "sdc_timing.txt"
 DETAIL_LINES = 5
 
 
@@ -38,7 +43,9 @@ def level_files(level):
     """Hand-off name, source, content, and the file that the copy must equal (or None)."""
     name, views = level["name"], level["views"]
     final = os.path.join(level["results"], "6_final")
-    sdc, shift_sdc = os.path.basename(level["sdc"]), os.path.basename(level["shift_sdc"])
+    constraints = [(f"{name}_{mode}_{corner}.sdc", os.path.join(level["sdc"], f"{name}_{mode}_{corner}.sdc"),
+                    f"constraints, {text}, {corner}, budgets in numbers", None)
+                   for mode, text in MODES for corner in CORNERS]
     return [
         (f"{name}.gds", os.path.join(views, f"{name}.gds"), "layout", f"{final}.gds"),
         (f"{name}.lef", os.path.join(views, f"{name}.lef"), "abstract", None),
@@ -46,10 +53,11 @@ def level_files(level):
         (f"{name}_TT.lib", os.path.join(views, f"{name}_TT.lib"), "timing model, TT", None),
         (f"{name}_FF.lib", os.path.join(views, f"{name}_FF.lib"), "timing model, FF", None),
         (f"{name}.v", os.path.join(views, f"{name}.v"), "netlist with scan chains", f"{final}.v"),
-        (f"{name}_SS.spef", level["spef"], "parasitics, SS (maximum RC)", None),
-        (f"{name}_FF.spef", level["spef"], "parasitics, FF (minimum RC)", None),
-        (sdc, os.path.join(views, sdc), "constraints, functional mode", level["sdc"]),
-        (shift_sdc, os.path.join(views, shift_sdc), "constraints, scan shift mode", level["shift_sdc"]),
+        (f"{name}_SS.spef", level["spef"], "parasitics for SS, nominal extraction", None),
+        (f"{name}_FF.spef", level["spef"], "parasitics for FF, nominal extraction (same file)", None),
+    ] + constraints + [
+        (f"{name}_{SDC_TIMING}", os.path.join(level["sdc"], SDC_TIMING),
+         "port slack, project's SDC against hand-off SDC", None),
     ]
 
 
@@ -414,7 +422,7 @@ def check_views(name, level, collected):
             equal += 1
     passed = len(present) == len(files) and not stale and equal == compared
     line = (f"{title}: {len(present)} of {len(files)} present, {len(stale)} older than 6_final.odb, "
-            f"{equal} of {compared} equal to the final netlist, GDS and constraints")
+            f"{equal} of {compared} equal to the final netlist and GDS")
     return passed, line, details
 
 
@@ -429,6 +437,52 @@ def check_commit(path):
     if not re.fullmatch(r"[0-9a-f]{7,40}", text):
         return None, False, f"commit: no commit hash in {path} ('{text[:40]}')"
     return text, True, f"commit: {text} from {path}"
+
+
+# Hand-off constraints
+
+def name_run(copy, source, run, commit):
+    """The run's name goes into the header of the copy, which keeps its source's time."""
+    with open(copy) as handle:
+        lines = handle.read().split("\n")
+    lines.insert(1, f"# Hand-off run: {run}, at commit {commit}")
+    with open(copy, "w") as handle:
+        handle.write("\n".join(lines))
+    stat = os.stat(source)
+    os.utime(copy, ns=(stat.st_atime_ns, stat.st_mtime_ns))
+
+
+def check_constraints(name, collected):
+    """Each hand-off SDC stands alone, and times the layout as the project's SDC did at SS and FF."""
+    title = f"{name} hand-off constraints"
+    details = []
+    names = [f"{name}_{mode}_{corner}.sdc" for mode, _ in MODES for corner in CORNERS]
+    alone = 0
+    for target in names:
+        if target not in collected:
+            details.append(f"missing {target}")
+            continue
+        problems = sdc_problems(target, open(collected[target]).read())
+        details += problems[:DETAIL_LINES]
+        alone += not problems
+    table = collected.get(f"{name}_{SDC_TIMING}")
+    timed = False
+    if table is None:
+        details.append(f"missing {name}_{SDC_TIMING}")
+    else:
+        lines = open(table).read().splitlines()
+        verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
+        rows = {tuple(line.split()[:2]) for line in lines if line.split()[:1] in (["func"], ["shift"])}
+        needed = {(mode, corner) for mode, _ in MODES for corner in ("SS", "FF")}
+        if verdicts != [line for line in verdicts if line.startswith("PASS ")] or not verdicts:
+            details += [line for line in verdicts if line.startswith("FAIL ")][:DETAIL_LINES] or ["no verdict"]
+        elif not needed <= rows:
+            details.append(f"{name}_{SDC_TIMING} lacks {sorted(needed - rows)}")
+        else:
+            timed = True
+    line = (f"{title}: {alone} of {len(names)} stand alone, port slack "
+            f"{'within the tolerance of the project SDC at SS and FF' if timed else 'not shown equal'}")
+    return alone == len(names) and timed, line, details
 
 
 # Manifest
@@ -449,8 +503,14 @@ def write_manifest(path, run, commit, levels, collected):
     columns = ("File", "Content", "Bytes", "SHA-256", "Run", "Commit")
     lines = ["Hand-off views of jadeite-dfse", "=" * 30, "",
              f"Every file was collected from run {run} at commit {commit}, after its checks passed.", "",
-             "ASAP7 has one set of extraction rules, so the SPEF at SS (maximum RC) and the SPEF at FF "
-             "(minimum RC) of each level are the same file, OpenROAD's extraction of the final DEF.", ""]
+             "ASAP7 has one set of extraction rules, so each level has one SPEF: OpenROAD's extraction of the final "
+             "DEF with the kit's nominal rules. It is delivered as the SPEF for SS and the SPEF for FF, which are the "
+             "same file, and sign-off used it at both corners. There is no maximum or minimum RC extraction.", "",
+             "The constraints are written for each mode and corner from the final layout's timing session, with "
+             "every port budget in numbers: the clock arrival at the port registers that the project's SDC counts "
+             "from is added into each budget (see each file's header). They source and name no other file. "
+             "sdc_timing.txt sets the worst port slack of each port group under them beside the slack under the "
+             "project's SDC on the same layout.", ""]
     for level in levels:
         rows = []
         for target, _, content, _ in level_files(level):
@@ -514,6 +574,8 @@ def main():
                 os.remove(copy)
             if os.path.isfile(source):
                 shutil.copy2(source, copy)
+                if target.endswith(".sdc"):
+                    name_run(copy, source, args.run, commit)
                 copies[target] = copy
 
         outcomes = [check_lef_gds(name, copies.get(f"{name}.lef"), copies.get(f"{name}.gds"))]
@@ -526,6 +588,7 @@ def main():
         for corner in ("SS", "TT", "FF"):
             outcomes.append(check_liberty(name, corner, copies.get(f"{name}_{corner}.lib"), ports))
         outcomes.append(check_views(name, level, copies))
+        outcomes.append(check_constraints(name, copies))
 
         for passed, line, details in outcomes:
             results.append(passed)

@@ -90,6 +90,15 @@ def netlist_text(extra_cell=False):
     return "\n".join(lines)
 
 
+TIMING_TABLE = """mode   corner ports                        setup  hand-off      hold  hand-off  largest
+func   FF     data (in)                   +100.0    +100.0     +10.0     +10.0    0.000
+func   SS     data (in)                    +50.0     +50.0     +20.0     +20.0    0.000
+shift  FF     data (in)                   +900.0    +900.0     +10.0     +10.0    0.000
+shift  SS     data (in)                   +800.0    +800.0     +20.0     +20.0    0.000
+PASS tiny: hand-off SDC times every port group within 0.1 ps of the project's SDC (4 groups)
+"""
+
+
 def build(folder):
     """Results, views, SPEF, constraints and commit file of a consistent block, views newer than the layout."""
     results, views, constraints = (os.path.join(folder, part) for part in ("results", "views", "constraints"))
@@ -97,15 +106,17 @@ def build(folder):
     write(os.path.join(results, "6_final.v"), netlist_text())
     os.makedirs(views, exist_ok=True)
     write_gds(os.path.join(results, "6_final.gds"))
-    write(os.path.join(constraints, f"{NAME}.sdc"), "create_clock -name clk -period 941.176 [get_ports clk]\n")
-    write(os.path.join(constraints, f"{NAME}_shift.sdc"), "create_clock -name clk -period 10000 [get_ports clk]\n")
+    for mode, period in (("func", 941.176), ("shift", 10000)):
+        for corner in ("SS", "TT", "FF"):
+            write(os.path.join(constraints, f"{NAME}_{mode}_{corner}.sdc"),
+                  f"# {NAME}, {mode} mode, {corner} corner\ncreate_clock -name clk -period {period} [get_ports clk]\n"
+                  "set_input_delay 612.0 -clock [get_clocks {clk}] -max [get_ports {data[0]}]\n")
+    write(os.path.join(constraints, "sdc_timing.txt"), TIMING_TABLE)
     layout_time = time.time() - 100
     os.utime(os.path.join(results, "6_final.odb"), (layout_time, layout_time))
 
     shutil.copy(os.path.join(results, "6_final.gds"), os.path.join(views, f"{NAME}.gds"))
     shutil.copy(os.path.join(results, "6_final.v"), os.path.join(views, f"{NAME}.v"))
-    for sdc in (f"{NAME}.sdc", f"{NAME}_shift.sdc"):
-        shutil.copy(os.path.join(constraints, sdc), os.path.join(views, sdc))
     write(os.path.join(views, f"{NAME}.lef"), lef_text())
     for corner in ("SS", "TT", "FF"):
         write(os.path.join(views, f"{NAME}_{corner}.lib"), liberty_text(corner))
@@ -119,8 +130,7 @@ def run_handoff(folder, run="test 1"):
                "--commit-file", os.path.join(folder, "commit.txt"), "--out", os.path.join(folder, "handoff"),
                "--level", f"name={NAME}", f"results={os.path.join(folder, 'results')}", f"views={views}",
                f"spef={os.path.join(views, NAME + '_openroad.spef')}",
-               f"sdc={os.path.join(folder, 'constraints', NAME + '.sdc')}",
-               f"shift_sdc={os.path.join(folder, 'constraints', NAME + '_shift.sdc')}"]
+               f"sdc={os.path.join(folder, 'constraints')}"]
     result = subprocess.run(command, capture_output=True, text=True)
     return result, result.stdout.splitlines()
 
@@ -144,7 +154,26 @@ def test_consistent_block_passes(tmp_path):
     manifest = open(tmp_path / "handoff" / "MANIFEST.txt").read()
     lef_checksum = hashlib.sha256(open(tmp_path / "views" / f"{NAME}.lef", "rb").read()).hexdigest()
     assert f"{NAME}/{NAME}.lef" in manifest and lef_checksum in manifest
-    assert manifest.count(f"test 1 {COMMIT}") == 10
+    assert manifest.count(f"test 1 {COMMIT}") == 15
+    assert "# Hand-off run: test 1, at commit" in open(tmp_path / "handoff" / NAME / f"{NAME}_func_SS.sdc").read()
+
+
+def test_constraints_that_source_a_file_fail(tmp_path):
+    build(str(tmp_path))
+    with open(tmp_path / "constraints" / f"{NAME}_shift_FF.sdc", "a") as handle:
+        handle.write("source /opt/elsewhere/sdc.tcl\n")
+    result, lines = run_handoff(str(tmp_path))
+    assert result.returncode == 1 and lines[-1] == "HANDOFF FAIL", result.stdout
+    assert f"FAIL {NAME} hand-off constraints: 5 of 6 stand alone, port slack within the tolerance of the project SDC at SS and FF" in lines
+
+
+def test_constraints_that_time_otherwise_fail(tmp_path):
+    build(str(tmp_path))
+    write(str(tmp_path / "constraints" / "sdc_timing.txt"),
+          TIMING_TABLE.replace("PASS tiny", "FAIL func SS data (in): differs by 3.000 ps\nFAIL tiny"))
+    result, lines = run_handoff(str(tmp_path))
+    assert result.returncode == 1 and lines[-1] == "HANDOFF FAIL", result.stdout
+    assert f"FAIL {NAME} hand-off constraints: 6 of 6 stand alone, port slack not shown equal" in lines
 
 
 def test_lef_without_a_pin_fails(tmp_path):
@@ -188,22 +217,22 @@ def test_stale_view_fails(tmp_path):
     build(str(tmp_path))
     old = time.time() - 1000
     os.utime(tmp_path / "views" / f"{NAME}_SS.lib", (old, old))
-    assert_fails(str(tmp_path), f"FAIL {NAME} views: 10 of 10 present, 1 older than 6_final.odb, "
-                                "4 of 4 equal to the final netlist, GDS and constraints")
+    assert_fails(str(tmp_path), f"FAIL {NAME} views: 15 of 15 present, 1 older than 6_final.odb, "
+                                "2 of 2 equal to the final netlist and GDS")
 
 
 def test_netlist_unlike_the_final_one_fails(tmp_path):
     build(str(tmp_path))
     write(str(tmp_path / "views" / f"{NAME}.v"), netlist_text(extra_cell=True))
-    assert_fails(str(tmp_path), f"FAIL {NAME} views: 10 of 10 present, 0 older than 6_final.odb, "
-                                "3 of 4 equal to the final netlist, GDS and constraints")
+    assert_fails(str(tmp_path), f"FAIL {NAME} views: 15 of 15 present, 0 older than 6_final.odb, "
+                                "1 of 2 equal to the final netlist and GDS")
 
 
 def test_missing_view_fails(tmp_path):
     build(str(tmp_path))
     os.remove(tmp_path / "views" / f"{NAME}_openroad.spef")
-    assert_fails(str(tmp_path), f"FAIL {NAME} views: 8 of 10 present, 0 older than 6_final.odb, "
-                                "4 of 4 equal to the final netlist, GDS and constraints")
+    assert_fails(str(tmp_path), f"FAIL {NAME} views: 13 of 15 present, 0 older than 6_final.odb, "
+                                "2 of 2 equal to the final netlist and GDS")
 
 
 def test_uncommitted_build_fails(tmp_path):
