@@ -126,6 +126,11 @@ def main():
     tracks = Step("check_track_use", f"{make_top} top-track-use", r"^(PASS|FAIL) track use")
     slvt = Step("check_slvt_share", f"{make} check-slvt-share", r"^(PASS|FAIL) SLVT share")
     ir = Step("check_ir_share", f"{make} check-ir-share", r"^(PASS|FAIL) IR drop")
+    # Hand-off constraints of each level, with their comparison against the project's SDC
+    tile_sdc = Step("handoff_sdc_tile", f"{make} tile-handoff-sdc", r"^(PASS|FAIL) dfse_tile: hand-off SDC",
+                    files=["build/tile/handoff_sdc/sdc_timing.txt"])
+    top_sdc = Step("handoff_sdc_top", f"{make_top} top-handoff-sdc", r"^(PASS|FAIL) dfse: hand-off SDC",
+                   files=["build/top/handoff_sdc/sdc_timing.txt"])
     correlation = Step("slack_correlation",
                        f"{args.python} scripts/slack_correlation.py"
                        " --level dfse_tile build/tile/reports build/signoff/dfse_tile/report.json"
@@ -135,9 +140,9 @@ def main():
     # The tile first, with the RTL's own check beside it. Then the tile's sign-off, the top's layout
     # and its sign-off, and the own checks of the tile and then of the top go side by side, the
     # top's checks as soon as its layout is done.
-    for step in (tile_signoff, top_flow, tile_floorplan, scan_tile, xprop_synth, xprop_routed):
+    for step in (tile_signoff, top_flow, tile_floorplan, scan_tile, xprop_synth, xprop_routed, tile_sdc):
         step.after = (tile_flow,)
-    for step in (top_floorplan, scan_top, xprop_top, flat, tracks, slvt):
+    for step in (top_floorplan, scan_top, xprop_top, flat, tracks, slvt, top_sdc):
         step.after = (top_flow,)
     # The top's power and IR count each tile with the power of the tile's own sign-off run, so the
     # top's sign-off waits for it: run 110's top, started beside the tile's, counted the tiles as
@@ -147,12 +152,12 @@ def main():
     run_side_by_side([[tile_flow], [xprop_rtl]], args.out, environment)
     run_side_by_side([[tile_signoff],
                       [top_flow, top_signoff],
-                      [tile_floorplan, scan_tile, xprop_synth, xprop_routed,
-                       top_floorplan, scan_top, xprop_top, flat, tracks, slvt]], args.out, environment)
+                      [tile_floorplan, scan_tile, xprop_synth, xprop_routed, tile_sdc,
+                       top_floorplan, scan_top, xprop_top, flat, tracks, slvt, top_sdc]], args.out, environment)
     run_side_by_side([[ir, correlation]], args.out, environment)
 
     steps = [tile_flow, top_flow, tile_signoff, top_signoff, xprop_rtl, tile_floorplan, scan_tile, xprop_synth,
-             xprop_routed, top_floorplan, scan_top, xprop_top, flat, tracks, slvt, ir]
+             xprop_routed, top_floorplan, scan_top, xprop_top, flat, tracks, slvt, ir, tile_sdc, top_sdc]
     # The slack table is a report, not a check
     lines = [f"Acceptance build at commit {commit}{' with uncommitted changes' if dirty else ''}", "",
              f"{'step':22s} {'result':22s} minutes"]
