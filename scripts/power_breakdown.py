@@ -164,8 +164,9 @@ def attribute(level, instances, inputs, outputs, macros):
             else:
                 loads[net].append((name, pin))
     sinks = {}
-    sequential = {name for name, (cell, _) in instances.items()
-                  if cell.startswith("ICG") or re.match(r"(ASYNC_)?S?DF|DFF|DHL|DLL", cell)}
+    # In netlist order, so that a cell at equal distance from two units always gets the same one
+    sequential = [name for name, (cell, _) in instances.items()
+                  if cell.startswith("ICG") or re.match(r"(ASYNC_)?S?DF|DFF|DHL|DLL", cell)]
     for name in sequential:
         sinks[name] = unit_of(level, base(name))
     # Downstream: walk back from registers, gates, macro inputs and output ports
@@ -181,7 +182,7 @@ def attribute(level, instances, inputs, outputs, macros):
             for pin, net in pins.items():
                 if pin not in macros[cell] and net in drivers:
                     frontier.append((drivers[net], unit_of(level, f"tile:{pin}")))
-    for port in outputs:
+    for port in sorted(outputs):
         if port in drivers:
             frontier.append((drivers[port], unit_of(level, port)))
     while frontier:
@@ -207,7 +208,7 @@ def attribute(level, instances, inputs, outputs, macros):
             for pin, net in pins.items():
                 if pin in macros[cell]:
                     frontier += [(load, unit_of(level, f"tile:{pin}")) for load, _ in loads.get(net, [])]
-    for port in inputs:
+    for port in sorted(inputs):
         frontier += [(load, unit_of(level, port)) for load, _ in loads.get(port, [])]
     while frontier:
         name, unit = frontier.popleft()

@@ -44,8 +44,9 @@ def test_cells_go_to_the_unit_and_class_they_serve(tmp_path):
     power, netlist = write(tmp_path)
     rows = {row[0]: row for row in power_breakdown.breakdown("dfse_tile", power, netlist, {})}
     assert rows["_001_"][2:4] == ("logic", "add-compare-select")
-    assert rows["_001_"][4] == "sample input"
     assert rows["hold1"][2:4] == ("hold buffers", "sample input")
+    assert rows["hold1"][4] == "sample input"
+    assert rows["_002_"][4] == "add-compare-select"
     assert rows["clkbuf_0_clk"][2] == "clock tree"
     assert rows["_002_"][3] == "decision output"
     assert rows["g_engine[0].u_engine.u_acs.path_metric[0][0]$_DFF_P_"][2:4] == ("registers", "add-compare-select")
