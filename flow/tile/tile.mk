@@ -253,6 +253,22 @@ $(TILE_BUILD)/handoff_sdc.done: $(TILE_BUILD)/final.done flow/scripts/handoff_sd
 
 tile-handoff-sdc: $(TILE_BUILD)/handoff_sdc.done
 
+# Power of a stage at TT on the workload's activity, to judge a change before routing
+# (flow/scripts/power_stage.tcl). POWER_STAGE names the stage's database (3_place, 4_cts, 5_1_grt)
+# and POWER_ACTIVITY the activity file of a sign-off power run of the released tile.
+POWER_STAGE ?= 5_1_grt
+POWER_ACTIVITY ?= build/signoff/dfse_tile/activity/activity.tcl
+
+.PHONY: tile-power-stage
+tile-power-stage:
+	$(call need_file,$(TILE_RESULTS)/$(POWER_STAGE).odb,tile-grt)
+	$(call need_file,$(POWER_ACTIVITY),signoff-tile)
+	PLATFORM_DIR=$(ASAP7_DIR) POWER_LIBS='$(ASAP7_TYPICAL_LIBS)' POWER_DB=$(TILE_RESULTS)/$(POWER_STAGE).odb \
+	POWER_TREE=$(if $(filter 3_place,$(POWER_STAGE)),0,1) POWER_SDC=$(TILE_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	POWER_STAGE_OUT=$(TILE_REPORTS)/power_$(POWER_STAGE) \
+	$(call layout_script,flow/scripts/power_stage.tcl,$(TILE_REPORTS)/power_$(POWER_STAGE).log)
+	grep -E '^(activity|POWER)' $(TILE_REPORTS)/power_$(POWER_STAGE).log
+
 # Picture of the routed tile
 TILE_IMAGE := doc/images/dfse_tile.png
 
