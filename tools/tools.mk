@@ -105,3 +105,10 @@ define simulate
 	cd $(1) && $(POPPY) sim -f $(2) --top $(3) --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS) \
 	    > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
+
+# $(call simulate_dump,FILES,TOP,LOG,PLUSARGS,DUMP): a run from the project's root, which the benches'
+# vectors are found from, with every signal dumped as VCD
+define simulate_dump
+	$(POPPY) sim -f $(1) --top $(2) --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS) \
+	    $(4) -vcd $(5) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
