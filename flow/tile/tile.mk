@@ -263,11 +263,31 @@ POWER_ACTIVITY ?= build/signoff/dfse_tile/activity/activity.tcl
 tile-power-stage:
 	$(call need_file,$(TILE_RESULTS)/$(POWER_STAGE).odb,tile-grt)
 	$(call need_file,$(POWER_ACTIVITY),signoff-tile)
-	PLATFORM_DIR=$(ASAP7_DIR) POWER_LIBS='$(ASAP7_TYPICAL_LIBS)' POWER_DB=$(TILE_RESULTS)/$(POWER_STAGE).odb \
-	POWER_TREE=$(if $(filter 3_place,$(POWER_STAGE)),0,1) POWER_SDC=$(TILE_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
-	POWER_STAGE_OUT=$(TILE_REPORTS)/power_$(POWER_STAGE) \
+	$(POWER_STAGE_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_STAGE_OUT=$(TILE_REPORTS)/power_$(POWER_STAGE) \
 	$(call layout_script,flow/scripts/power_stage.tcl,$(TILE_REPORTS)/power_$(POWER_STAGE).log)
 	grep -E '^(activity|POWER)' $(TILE_REPORTS)/power_$(POWER_STAGE).log
+
+# The same for a netlist synthesized anew, whose gates have other names than the released one's: the
+# stage's netlist runs the workload at gate level and its dump gives the activity.
+POWER_SIM = $(abspath $(TILE_REPORTS)/power_$(POWER_STAGE)_sim)
+POWER_STAGE_ENV = PLATFORM_DIR=$(ASAP7_DIR) POWER_LIBS='$(ASAP7_TYPICAL_LIBS)' POWER_DB=$(TILE_RESULTS)/$(POWER_STAGE).odb \
+    POWER_TREE=$(if $(filter 3_place,$(POWER_STAGE)),0,1) POWER_SDC=$(TILE_SDC)
+
+.PHONY: tile-power-stage-sim
+tile-power-stage-sim:
+	$(call need_file,$(TILE_RESULTS)/$(POWER_STAGE).odb,tile-grt)
+	mkdir -p $(POWER_SIM)
+	$(POWER_STAGE_ENV) POWER_STAGE_OUT=$(POWER_SIM)/stage \
+	$(call layout_script,flow/scripts/power_stage.tcl,$(POWER_SIM)/stage.log)
+	$(PYTHON) scripts/liberty_models.py --liberty $(CHECK_LIBS) --cells ICGx1_ASAP7_75t_L --netlist $(POWER_SIM)/stage.v \
+	    -o $(POWER_SIM)/cells.v
+	printf '%s\n' $(POWER_SIM)/cells.v $(POWER_SIM)/stage.v $(abspath tb/dfse_tile_tb.sv) > $(POWER_SIM)/files.f
+	$(call simulate_dump,$(POWER_SIM)/files.f,dfse_tile_tb,$(POWER_SIM)/sim.log,+case=tile_workload,$(POWER_SIM)/tile.vcd)
+	grep -q '^BENCH PASS' $(POWER_SIM)/sim.log
+	$(POWER_STAGE_ENV) POWER_VCD=$(POWER_SIM)/tile.vcd POWER_VCD_SCOPE=dfse_tile_tb/dut \
+	POWER_STAGE_OUT=$(TILE_REPORTS)/power_$(POWER_STAGE)_sim \
+	$(call layout_script,flow/scripts/power_stage.tcl,$(TILE_REPORTS)/power_$(POWER_STAGE)_sim.log)
+	grep -E '^(activity|POWER)' $(TILE_REPORTS)/power_$(POWER_STAGE)_sim.log
 
 # Picture of the routed tile
 TILE_IMAGE := doc/images/dfse_tile.png
