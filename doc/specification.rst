@@ -306,6 +306,56 @@ mirror-symmetric about the centre feeds the spine's register groups and the sixt
 The top tree counts each tile's own insertion delay at its pin, so that spine and tile registers are
 clocked together. Flat timing across both levels checks it.
 
+Power recovery plan
+-------------------
+
+Release 1.0 takes 459.6 mW at TT on the workload (run 111): 16 tiles of 26.8 mW and a spine of
+30.6 mW. The breakdown of that layout by cell class and unit is ``doc/reports/power_breakdown_1.0.txt``
+(``scripts/power_breakdown.py`` on sign-off's per-instance power tables; a logic cell counts to the
+unit of the register whose next value it computes). A 10% cut is 46 mW, and 429 mW of the macro is
+in the tiles, so the tile must give most of it. The three largest causes, the fix of each, what it
+should save and what it costs:
+
+1. **The trellis loop of every engine.** The add-compare-select cone holds 63% of the tile
+   (16.9 mW: 11.8 mW of logic, 4.4 mW in 2,200 loop registers clocked every cycle at about
+   2.1 µW each). It forms all 64 branch metrics of a step before the decision picks 16 of them,
+   and compares four sums into each state. Leakage is 0.3% of the tile, so threshold swaps give
+   nothing, and the layout tool's power recovery, which swaps thresholds and downsizes cells on
+   paths with slack, gained 0.02% at global route (run 113, attempt A). The fix is in the RTL:
+   form the 16 kept metrics from the four post-cursor sums after the decision instead of 64 before
+   it, which removes up to three quarters of the metric logic (an estimated 2 to 4 mW a tile, 30 to
+   60 mW at the macro) but puts the metric arithmetic behind the decision inside the one-cycle loop.
+   The tile's setup margin at SS is +30.5 ps, far less than that arithmetic, so the loop would need
+   to be re-timed (a second cycle for each step and twice the engines, or a look-ahead form), which
+   costs area and may cost latency. It is the only cause large enough for 10% on its own.
+2. **Sample wires that switch in every cycle for words that few registers take.** A tile takes 2 of
+   the 32 words of a round, but its 600 sample pins change in every cycle: the buffers and hold
+   buffers behind them take 1.4 mW a tile (22 mW at the macro). In the spine the distribution's
+   buffers take 21.1 mW, 69% of the spine, because the west half's wires and their branches to
+   eight tiles change with every word. Fix in the tile: pass the sample pins through an AND with
+   the input register's enable, so that the wires behind it switch only for the words it takes;
+   function, latency and the tile's pins stay as they are, and the AND adds one gate to paths with
+   over 130 ps of setup slack. At global route this saved 0.82 mW a tile, 3.0% (attempt C: 13 mW
+   at the macro). Fix in the spine: give the west tiles a gated register of their own at the west
+   end, so that their branches change only in the 16 words they read; an estimated 3 to 5 mW for
+   600 more flops and a second set of 600 wires along the west half of the spine, whose busiest
+   layer is at 44%.
+3. **Clock trees and hold buffers.** The tile's clock tree takes 2.6 mW and its hold buffers
+   0.8 mW (3.4 mW a tile, 54 mW at the macro), the spine's 1.5 and 2.0 mW. 42% of the tile's
+   hold buffers are BUFx4, which take two to three times the power of a BUFx2 for a like delay, and
+   the flow repairs hold against a 10 ps margin (``HOLD_SLACK_MARGIN``) on top of the SDC's 8 ps
+   hold uncertainty, which sign-off's +7.9 ps shows to be more than is needed. A 5 ps margin saved
+   0.09 mW a tile at global route (attempt B, 0.3%, with 5 ps less hold margin at the flow's FF
+   corner); barring BUFx4 from the repair is attempt D (run 113). The clock trees' own share is
+   bound by the 7,967 flops' clock pins; a larger skew bound with smaller buffers is the next
+   trial.
+
+Each change is judged at global route with ``make tile-power-stage`` on the workload's activity:
+sign-off's activity for a change that keeps the netlist's names, and the stage netlist's own
+gate-level run of the workload for an RTL change (run 113). An RTL change keeps the function bit
+for bit, enters the design review table, and is proved equal by sign-off's rtl and equiv checks on
+the new layout.
+
 Test
 ----
 
