@@ -318,7 +318,7 @@ should save and what it costs:
 
 1. **The trellis loop of every engine.** The add-compare-select cone holds 63% of the tile
    (16.9 mW: 11.8 mW of logic, 4.4 mW in 2,200 loop registers clocked every cycle at about
-   2.1 µW each). It forms all 64 branch metrics of a step before the decision picks 16 of them,
+   2 µW each). It forms all 64 branch metrics of a step before the decision picks 16 of them,
    and compares four sums into each state. Leakage is 0.3% of the tile, so threshold swaps give
    nothing, and the layout tool's power recovery, which swaps thresholds and downsizes cells on
    paths with slack, gained 0.02% at global route (run 113, attempt A). The fix is in the RTL:
@@ -340,15 +340,15 @@ should save and what it costs:
    end, so that their branches change only in the 16 words they read; an estimated 3 to 5 mW for
    600 more flops and a second set of 600 wires along the west half of the spine, whose busiest
    layer is at 44%.
-3. **Clock trees and hold buffers.** The tile's clock tree takes 2.6 mW and its hold buffers
-   0.8 mW (3.4 mW a tile, 54 mW at the macro), the spine's 1.5 and 2.0 mW. 42% of the tile's
-   hold buffers are BUFx4, which take two to three times the power of a BUFx2 for a like delay, and
+3. **Clock trees and hold buffers.** The tile's clock tree takes 2.6 mW and its hold buffers 0.8
+   mW (3.4 mW a tile, 54 mW at the macro), the spine's 1.5 and 2.0 mW. 42% of the tile's hold
+   buffers are BUFx4, which take two to three times the power of a BUFx2 for a like delay, and
    the flow repairs hold against a 10 ps margin (``HOLD_SLACK_MARGIN``) on top of the SDC's 8 ps
-   hold uncertainty, which sign-off's +7.9 ps shows to be more than is needed. A 5 ps margin saved
-   0.09 mW a tile at global route (attempt B, 0.3%, with 5 ps less hold margin at the flow's FF
-   corner); barring BUFx4 from the repair is attempt D (run 113). The clock trees' own share is
-   bound by the 7,967 flops' clock pins; a larger skew bound with smaller buffers is the next
-   trial.
+   hold uncertainty, which leaves +7.9 ps at sign-off beyond that uncertainty. A 5 ps margin
+   saved 0.09 mW a tile at global route (attempt B, 0.3%, with 3.7 ps less hold slack at the
+   flow's FF corner); barring BUFx4 from the repair saved 0.13% (attempt D), since more, smaller
+   buffers were needed. The clock trees' own share is bound by the 7,967 flops' clock pins; a
+   larger skew bound with smaller buffers is the next trial.
 
 Each change is judged at global route with ``make tile-power-stage`` on the workload's activity:
 sign-off's activity for a change that keeps the netlist's names, and the stage netlist's own
