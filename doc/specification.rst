@@ -348,7 +348,9 @@ should save and what it costs:
    saved 0.09 mW a tile at global route (attempt B, 0.3%, with 3.7 ps less hold slack at the
    flow's FF corner); barring BUFx4 from the repair saved 0.13% (attempt D), since more, smaller
    buffers were needed. The clock trees' own share is bound by the 7,967 flops' clock pins; a
-   larger skew bound with smaller buffers is the next trial.
+   tree of BUFx8 and BUFx4 with a 30 ps skew bound saved 0.28 mW a tile (attempt E, 1.0%), for a
+   tree 20 ps longer at SS, which the top's trunk balance must follow, and 10 ps of setup at
+   global route.
 
 Each change is judged at global route with ``make tile-power-stage`` on the workload's activity:
 sign-off's activity for a change that keeps the netlist's names, and the stage netlist's own

@@ -1,4 +1,4 @@
-Run 113: power of release 1.0 broken down, and four attempts on the tile at global route
+Run 113: power of release 1.0 broken down, and five attempts on the tile at global route
 =======================================================================================
 
 Work runs towards release 1.1, whose target is the macro's power at TT on the workload at most
@@ -54,6 +54,8 @@ B   ``HOLD_SLACK_MARGIN`` 10 → 5 ps                         sign-off's   27.18
 C   tile sample pins through an AND with the register's    own run      26.408    −3.00%   +10.0    +10.1
     enable (RTL)
 D   no BUFx4 in the repair after the tree                  sign-off's   27.231    −0.13%   +10.0    +10.4
+E   clock tree of BUFx8 and BUFx4 (no BUFx12), skew bound  sign-off's   26.983    −1.04%   +8.8     +9.0
+    30 ps instead of 20 ps
 === ====================================================== ============ ========= ======== ======== ==========
 
 Setup and hold are the flow's global-route reports (``grt_func_SS`` and ``grt_func_FF``), not
@@ -74,8 +76,12 @@ sign-off's.
   design review, routing or sign-off.
 * D: with BUFx4 barred, hold repair needed 2,501 buffers after the tree instead of 2,184, most of
   the saving went back, and setup at SS fell to +10.0 ps. Did not work.
+* E: the tree's buffers took 2.44 mW instead of 2.75 mW (305 smaller buffers against 282), the
+  clock gates 0.05 mW less. The tree is 20 ps longer at SS (248 ps mean insertion against 229 ps)
+  and its skew 1.5 ps larger, setup at SS fell to +8.8 ps, and the top, which balances its spine
+  registers to the tile's insertion, would need its trunk retuned. Worked: 0.28 mW a tile, 1.0%.
 
-Together, A to D reach about 3.3% of the tile. The 10% target needs the trellis loop's change
+Together, A to E reach about 4.4% of the tile. The 10% target needs the trellis loop's change
 (the plan's first cause), which this run did not try.
 
 Measurement notes
