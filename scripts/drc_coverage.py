@@ -77,6 +77,7 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for its die")
     parser.add_argument("--spine", nargs=4, type=float, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
                         help="the spine's box in um (top level)")
+    parser.add_argument("--title", default="", help="a first line for the report")
     parser.add_argument("--out", required=True)
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs (each with drc/window*.gds)")
     args = parser.parse_args(argv)
@@ -90,7 +91,7 @@ def main(argv=None):
             spine = {(column, row) for column in range(columns) for row in range(rows)
                      if column * pitch_x < right and (column + 1) * pitch_x > left
                      and row * pitch_y < top and (row + 1) * pitch_y > bottom}
-        lines = [f"die {width:.3f} x {height:.3f} um: {columns} x {rows} = {total} windows of "
+        lines = ([args.title, ""] if args.title else []) + [f"die {width:.3f} x {height:.3f} um: {columns} x {rows} = {total} windows of "
                  f"{pitch_x:.3f} x {pitch_y:.3f} um" + (f", {len(spine)} of them touch the spine" if spine else ""), ""]
         union = set()
         for run in args.runs:
