@@ -37,6 +37,9 @@ tile 110 9c74bf7 sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 110
 top 110  9c74bf7 sign-off FAIL  +14.8† 0       +9.2†  0        0   3,090 110-closure-build.rst
 tile 111 1a82228 sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 111-release-build.rst
 top 111  1a82228 sign-off PASS  +14.8† 0       +9.2†  0        0   3,090 111-release-build.rst
+tile 112 b4eadde sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 112-release-1.0.1.rst
+top 112  b4eadde sign-off PASS  +14.8† 0       +9.2†  0        0   3,090 112-release-1.0.1.rst
+tile 113 (work)  global route   +18.4  0       +10.0  0        —   9,285 113-power-attempts.rst
 ======== ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
@@ -44,6 +47,9 @@ come from the flow's stage reports. Figures marked * were timed without wire par
 valid. Run 1a used uncommitted RTL from before commit 38177de. DRC is the router's count. Figures
 marked § are the sample inputs' worst slacks before the input ECO, from OpenSTA on OpenROAD's
 extraction (trial builds of run 109).
+
+Run 113's row is the release layout at global route, against which its five power attempts were
+judged; the attempts' own figures are in its record.
 
 Runs 109 and 110 name commits (2c6a1a6, 3e0cfab, 67aabb2, 7b9ec7b, a935f3b, 6d9217f, 9c74bf7,
 21bf8c4, 869a30e) of a line of history that was not kept. Their changes landed together as commits
