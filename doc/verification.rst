@@ -312,6 +312,14 @@ Not covered
 * Strobes that come at other than round intervals, and markers closer than the commit busy time,
   are never driven, since the interface description gives no outcome for them.
 * The mutants listed above as surviving stay so, because no allowed input shows them.
+* Sign-off's proofs of the top's surviving mutants never reach an answer on this machine (15 cores,
+  47 GB), so the top's mutant check passes on its raw score alone. Each of its two proofs first
+  turns the whole top, sixteen tiles flat, into one netlist. Run alone (``--only mutants -j 1``,
+  nothing else heavy beside it, run 112's record), the two ran one after the other and each
+  reached 21.5 GB and was stopped by its 15-minute time-out while still preparing that netlist.
+  From ``-j 3`` up they start together and need about 43 GB: beside the top's layout or its DRC
+  the system stopped one for memory, in run 111, in run 112 and at ``-j 3``. So they fit in memory
+  only one at a time, and then not in their time-out; a run with a longer time-out was not tried.
 * The window buffer's read is bounded, so the cycles whose sample nothing uses read zero
   (``dfse_window_buffer``, index 0 and above ``W − 3``). The equivalence jobs take every unknown of
   the RTL as a value of its own (``golden_x: free``), and the synthesized tile proves equal under
