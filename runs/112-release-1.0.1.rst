@@ -153,3 +153,13 @@ So the proofs fit in memory only one at a time, and then not in their time-out. 
 acceptance differently cannot help while sign-off starts both at once from ``-j 3`` up, and a run at
 ``-j 1`` leaves them unfinished too. A run with a longer time-out (``patience``) was not tried. The
 item stays listed in the verification plan and the README.
+
+CI
+--
+
+``.ci/run`` ran in a clean clone of commit 9f41462 with an empty HOME and ``env -i``, the first
+``python3`` on ``PATH`` being a pyenv Python: all three branches passed in 21 minutes (model tests,
+bench, coverage and mutants of both levels, the tile to global placement with its checks and
+equivalence, early sign-off of both levels). The later commits change documents, run records and
+the report title option of ``scripts/drc_coverage.py``; the model tests passed again on c40ffe2 the
+same way.
