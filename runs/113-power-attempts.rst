@@ -1,5 +1,5 @@
 Run 113: power of release 1.0 broken down, and five attempts on the tile at global route
-=======================================================================================
+========================================================================================
 
 Work runs towards release 1.1, whose target is the macro's power at TT on the workload at most
 413.6 mW, 10% under run 111's 459.6 mW. Nothing of this run is released: the attempts ran in
@@ -14,19 +14,19 @@ final DEFs are byte for byte run 111's (SHA-256 c7199f88… and 2956ad4e…) and
 run 111's: tile 26.813 mW, spine 30.641 mW (that top run found no tile run to add, so its table
 is the spine alone). The largest shares:
 
-========================================== ========= =====================================
-Where                                      mW        Share
-========================================== ========= =====================================
-Tile, add-compare-select cone (all classes) 16.92    63.1% of the tile
-Tile, of it the cone's logic                11.82    loop logic of ten engines
-Tile, of it the loop registers              4.37     2,200 flops clocked in every cycle
-Tile, clock tree                            2.63     282 buffers, BUFx12 and BUFx8
-Tile, survivor memory cone                  2.68
-Tile, sample input cone                     1.37     0.71 of it hold buffers
-Spine, distribution cone                    21.08    68.8% of the spine; 19.52 in buffers
-Spine, sample port                          3.54     1.80 of it hold buffers
-Spine, decision port                        3.19
-========================================== ========= =====================================
+========================================== ===== ====================================
+Where                                      mW    Share
+========================================== ===== ====================================
+Tile, add-compare-select cone, all classes 16.92 63.1% of the tile
+Tile, of it the cone's logic               11.82 loop logic of ten engines
+Tile, of it the loop registers             4.37  2,200 flops clocked in every cycle
+Tile, clock tree                           2.63  282 buffers, BUFx12 and BUFx8
+Tile, survivor memory cone                 2.68
+Tile, sample input cone                    1.37  0.71 of it hold buffers
+Spine, distribution cone                   21.08 68.8% of the spine; 19.52 in buffers
+Spine, sample port                         3.54  1.80 of it hold buffers
+Spine, decision port                       3.19
+========================================== ===== ====================================
 
 Leakage is 0.083 mW of the tile's 26.8 mW. The plan drawn from this is the specification's
 section Power recovery plan.
