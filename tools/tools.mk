@@ -49,8 +49,10 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE
 
 # Clock tree
 # The tree builder spends skew on setup unless -max_skew bounds it, and the port registers must stay
-# within 30 ps of the mean arrival. These flags replace the flow's CTS_BUF_LIST and the rest.
-TILE_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 20
+# within 30 ps of the mean arrival. BUFx8 and BUFx4 under a 30 ps bound took 0.28 mW a tile less
+# than BUFx12 under 20 ps, for a tree about 20 ps longer. These flags replace the flow's
+# CTS_BUF_LIST and the rest.
+TILE_CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 30
 
 # Repair after detailed routing, on extracted wires (route_eco.tcl)
 TILE_ROUTE_ECO = $(abspath tools/route_eco.tcl)
