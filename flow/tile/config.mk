@@ -46,7 +46,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Clock tree
-# The tree's buffers (BUFx12, BUFx8 and BUFx4 in LVT) and its skew bound come from the tool layer's
+# The tree's buffers (BUFx8 and BUFx4 in LVT) and its skew bound come from the tool layer's
 # TILE_CTS_ARGS. Repair waits for the hook, which reads the port budgets against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
