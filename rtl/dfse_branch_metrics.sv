@@ -1,10 +1,11 @@
-// Branch metrics of the next trellis step, formed one step ahead of the add-compare-select
+// Branch errors of the next trellis step, formed one step ahead of the add-compare-select
 //
 // For each new state s and candidate predecessor p we form the error in quarter LSBs, modulo 4096, as
-// e(s,p) + 48 = A(s) - h2 L(p) - 2 R(p), and from it the saturated metrics |e - 16 L(a)| / 4 of the
-// four branches out of s. A(s) = 4y - alpha L(s) + C + 48 is registered a cycle ahead, and R(p) is the
-// post-cursor sum of the survivor that ends in p, over symbol numbers x since h L(x) = 2 h x - 3 h,
-// with C collecting the 3 h terms. The decision of the current step keeps sixteen of the 64 metrics.
+// e(s,p) + 48 = A(s) - B(p), with A(s) = 4y - alpha L(s) + C + 48 registered a cycle ahead and
+// B(p) = h2 L(p) + 2 R(p), where R(p) is the post-cursor sum of the survivor that ends in p, over
+// symbol numbers x since h L(x) = 2 h x - 3 h, and C collects the 3 h terms. Each error leaves as the
+// few fields that its four saturated metrics share, and the add-compare-select forms the metrics of
+// the four errors that its decision keeps.
 
 module dfse_branch_metrics
   import dfse_tile_pkg::*;
@@ -24,7 +25,7 @@ module dfse_branch_metrics
   input  logic [10:0]  isi_sum [4],
   input  logic [1:0]   decision [4],
   input  logic [1:0]   history [4],
-  output logic [5:0]   metric [4][4][4],
+  output logic [12:0]  error_candidate [4][4],
   output logic [10:0]  isi_candidate [4]
 );
 
@@ -139,22 +140,24 @@ module dfse_branch_metrics
   assign first_error[2] = first_sample - start_one + 12'd48;
   assign first_error[3] = first_sample - start_one - start_two + 12'd48;
 
-  // Errors and saturated metrics
+  // Predecessor terms
+  logic [11:0] predecessor_term [4];
+
+  assign predecessor_term[0] = {isi_sum[0], 1'b0} - {{2{h2_triple[9]}}, h2_triple};
+  assign predecessor_term[1] = {isi_sum[1], 1'b0} - {{2{h2_single[9]}}, h2_single};
+  assign predecessor_term[2] = {isi_sum[2], 1'b0} + {{2{h2_single[9]}}, h2_single};
+  assign predecessor_term[3] = {isi_sum[3], 1'b0} + {{2{h2_triple[9]}}, h2_triple};
+
+  // Errors and their metric fields
+  // A metric below 63 needs E[11:5] between -8 and 10 (E the error plus 48), which one range test
+  // decides for the four metrics of the error. The other fields are E[9:5], the zero test of E[4:0]
+  // and the low metric bits of E and of -E.
   for (genvar s = 0; s < 4; s++) begin : g_state
     for (genvar p = 0; p < 4; p++) begin : g_predecessor
       logic [11:0] step_error;
       logic [11:0] error;
 
-      // -h2 L(p) for the levels -3, -1, 1 and 3
-      if (p == 0) begin : g_tap_0
-        assign step_error = state_term[s] + {{2{h2_triple[9]}}, h2_triple} - {isi_sum[p], 1'b0};
-      end else if (p == 1) begin : g_tap_1
-        assign step_error = state_term[s] + {{2{h2_single[9]}}, h2_single} - {isi_sum[p], 1'b0};
-      end else if (p == 2) begin : g_tap_2
-        assign step_error = state_term[s] - {{2{h2_single[9]}}, h2_single} - {isi_sum[p], 1'b0};
-      end else begin : g_tap_3
-        assign step_error = state_term[s] - {{2{h2_triple[9]}}, h2_triple} - {isi_sum[p], 1'b0};
-      end
+      assign step_error = state_term[s] - predecessor_term[p];
 
       if (p == s) begin : g_diagonal
         assign error = first ? first_error[s] : step_error;
@@ -162,16 +165,13 @@ module dfse_branch_metrics
         assign error = step_error;
       end
 
-      // Errors wrap at 12 bits. The exact e - 16 L(a) stays within 2,096 quarter LSBs of zero, so a
-      // wrapped value keeps a magnitude of 2,000 or more and still saturates.
-      for (genvar a = 0; a < 4; a++) begin : g_symbol
-        logic [11:0] offset_error;
-        logic [11:0] magnitude;
+      logic [4:0] low_negated;
+      logic [6:0] window_offset;
 
-        assign offset_error = error - 12'(32 * a);
-        assign magnitude = offset_error[11] ? -offset_error : offset_error;
-        assign metric[s][p][a] = magnitude[11:8] != '0 ? 6'd63 : magnitude[7:2];
-      end
+      assign low_negated = 5'd0 - error[4:0];
+      assign window_offset = error[11:5] + 7'd8;
+      assign error_candidate[s][p] = {window_offset < 7'd19, error[9:5], error[4:0] == 5'd0, error[4:2],
+                                      low_negated[4:2]};
     end
   end
 

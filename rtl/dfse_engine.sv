@@ -85,7 +85,7 @@ module dfse_engine
   );
 
   // Trellis
-  logic [5:0] metric [4][4][4];
+  logic [12:0] error_candidate [4][4];
   logic [10:0] isi_candidate [4];
   logic [10:0] isi_sum [4];
   logic [1:0] decision [4];
@@ -108,7 +108,7 @@ module dfse_engine
     .isi_sum(isi_sum),
     .decision(decision),
     .history(history),
-    .metric(metric),
+    .error_candidate(error_candidate),
     .isi_candidate(isi_candidate)
   );
 
@@ -117,7 +117,7 @@ module dfse_engine
     .scan_en(scan_en),
     .first(start),
     .last(cycle == 6'(W)),
-    .candidate(metric),
+    .candidate(error_candidate),
     .isi_candidate(isi_candidate),
     .decision(decision),
     .history(history),
