@@ -95,8 +95,14 @@ module dfse_tile
     .GCLK(sample_clk)
   );
 
+  // The sample pins pass an AND with the register's enable, so that the wires and hold buffers
+  // behind them switch only in the cycles whose word the register takes.
+  logic [599:0] sample_taken;
+
+  assign sample_taken = smp_data & {600{sample_enable}};
+
   always_ff @(posedge sample_clk)
-    sample_word <= smp_data;
+    sample_word <= sample_taken;
 
   // Coefficient banks
   // A marker writes its set into the bank that is not the newest. The set a window starting now
