@@ -120,6 +120,18 @@ tile-equivalence-synth: $(TILE_NETLIST)
 tile-equivalence-place: $(TILE_BUILD)/place.done
 	$(call equivalence,dfse_tile,$(TILE_RTL),OVERLAP=$(TILE_OVERLAP),$(TILE_BUILD)/dfse_tile_placed.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/equivalence/place,rst=1)
 
+# The synthesized tile against the RTL of an earlier release (PREVIOUS_RELEASE, a commit), for an RTL
+# change that keeps the function and the registers: equal outputs and next states for every input
+# and state prove that the change keeps the function bit for bit
+PREVIOUS_RELEASE ?= b4eadde
+PREVIOUS_RTL = $(TILE_BUILD)/previous_rtl
+
+.PHONY: tile-equivalence-previous
+tile-equivalence-previous: $(TILE_NETLIST)
+	rm -rf $(PREVIOUS_RTL) && mkdir -p $(PREVIOUS_RTL)
+	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(PREVIOUS_RTL)
+	$(call equivalence,dfse_tile,$(addprefix $(PREVIOUS_RTL)/,$(TILE_RTL)),OVERLAP=$(TILE_OVERLAP),$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_BUILD)/equivalence/previous,rst=1)
+
 # Stage reports
 # $(call tile_reports,DATABASE,PARASITICS,STAGE): timing at SS and FF in both modes and the clock
 # tree at both corners, each in a session of its own with one corner loaded
