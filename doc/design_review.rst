@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 statement of work and the plan. Each finding below came with a failing case worked by hand, and the
 plan was corrected before the RTL was written. A second review of the plan raised the port-timing
 case in row 12. Rows 13 and 14 came from reading the signed-off layouts and their records, and
-changed the RTL after its freeze. The last column names the test or run that shows the fix holds,
+changed the RTL after its freeze. Rows 15 and 16 came from the power breakdown of release 1.0 and
+changed the RTL for release 1.1 without changing its function. The last column names the test or run that shows the fix holds,
 and its state at the time of writing.
 
 .. list-table::
@@ -122,3 +123,21 @@ and its state at the time of writing.
        take no don't-care from the RTL.
      - The flow's equivalence job of the tile (run 109) and sign-off's equivalence check (runs 110
        and 111).
+   * - 15
+     - Release 1.0 takes 459.6 mW at TT on the workload, 10% over the 413.6 mW that release 1.1 is
+       to reach. 63% of the tile is the add-compare-select cone: 40,004 logic cells a tile form all
+       64 branch metrics of a step, of which the decision keeps 16.
+     - minor
+     - The decision selects each new state's chosen error as 13 shared fields, and its four metrics
+       are formed behind the select, inside the loop. The errors are ``A(s) − B(p)``. The loop met
+       +13.9 ps at SS at global route (run 114).
+     - The tile and top benches (bit-exact decisions against the model), the flow's equivalence
+       job of the synthesized tile against release 1.0.1's RTL (``make tile-equivalence-previous``,
+       same registers), and sign-off's rtl and equiv checks of release 1.1.
+   * - 16
+     - A tile takes 2 of the 32 words of a round, but its 600 sample pins change in every cycle,
+       and the buffers and hold buffers behind them took 1.4 mW a tile in release 1.0.
+     - minor
+     - The sample pins pass an AND with the input register's enable, so the wires behind it switch
+       only for the words that the tile takes. The tile's pins and latency are unchanged.
+     - The same benches and equivalence jobs as row 15.

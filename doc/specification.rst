@@ -151,22 +151,34 @@ The trellis step is a one-cycle loop, and it is the hardest path in the design. 
 expected sample that depends on the decision just made is the survivor's history. So one step ahead
 we form, for each state ``s`` and each of its four candidate predecessors ``p``, the error
 ``e(s, p) = 4·y(k+1) − α·L(s) − I(p)`` with
-``I(p) = h2·L(p) + h3·X3(p) + h4·X4(p) + h5·X5(p)`` for the survivor that ends in ``p``. From each
-error come the four saturated metrics ``|e − 16·L(a)|``, which is 64 branch metrics a step. The
-decision of step ``k`` then selects the sixteen that belong to the chosen predecessors into
-registers, together with the path metrics and the survivors' post-cursor sums.
+``I(p) = h2·L(p) + h3·X3(p) + h4·X4(p) + h5·X5(p)`` for the survivor that ends in ``p``. We write it
+as ``A(s) − B(p)``, so the sixteen errors take four state terms, four predecessor terms and one
+subtraction each. Each error gives four saturated metrics ``|e − 16·L(a)|``, but only the four
+errors of the chosen predecessors are used. The decision of step ``k`` therefore selects the chosen
+error of each new state, and its four metrics are formed behind the select and registered, together
+with the path metrics and the survivors' post-cursor sums.
+
+The four metrics of one error share most of their logic. In quarter LSBs ``16·L(a)`` is ``32·a``
+less a constant, which leaves the low five bits of the error alone. A metric below 63 therefore needs
+the error's upper bits within one small range, and inside it the low bits and their negative give
+the metric's low bits for all four symbols. Ahead of the decision each error is reduced to these
+fields (13 bits: the range test, five upper bits, a zero test and the two low parts), so that behind
+the select only a five-bit subtraction of the symbol and the saturation remain. Forming all 64
+metrics ahead of the decision, as release 1.0 did, took 40,000 logic cells a tile and 44% of its
+power; the chosen-error form takes 29,000 cells and 2.8 mW a tile less at global route (run 114).
 
 The post-cursor part ``h3·X3 + h4·X4 + h5·X5`` of each survivor is formed one step earlier and
 registered as a sum, rather than kept as three symbols and added in the error path. This takes a
 multiple select and a carry-save level out of the branch-metric path, and at ``O = 18`` it gave
 69,700 cells and −65 ps of slack before repair, against 88,900 cells and −405 ps for three
-registered symbols. The loop holds only the path-metric add, the four-way compare and these
-selects. Warm-up steps mask the coefficients whose symbols lie before the window's start.
+registered symbols. The loop holds the path-metric add, the four-way compare, these selects and
+the metric step behind the error select. Warm-up steps mask the coefficients whose symbols lie
+before the window's start.
 
 The survivor memory is a register exchange. The ``K`` kept symbols sit at fixed positions, and each
 position is clock-gated until the step that writes it and after the window's last step. The wide
-exchange uses the decision registered one cycle later, so only the path metrics, the selected branch
-metrics and the post-cursor sums load the decision in the loop. The last exchange is folded
+exchange uses the decision registered one cycle later, so only the path metrics, the branch
+metrics of the chosen errors and the post-cursor sums load the decision in the loop. The last exchange is folded
 into the result select, which picks the survivor of the least final metric into the engine's result
 register.
 

@@ -40,6 +40,9 @@ top 111  1a82228 sign-off PASS  +14.8† 0       +9.2†  0        0   3,090 111
 tile 112 b4eadde sign-off PASS  +30.5† 0       +7.9†  0        0   9,286 112-release-1.0.1.rst
 top 112  b4eadde sign-off PASS  +14.8† 0       +9.2†  0        0   3,090 112-release-1.0.1.rst
 tile 113 (work)  global route   +18.4  0       +10.0  0        —   9,285 113-power-attempts.rst
+tile 114a (work) global route   +9.3   0       +10.0  0        —   9,190 114-metric-designs.rst
+tile 114b (work) global route   +13.9  0       +10.1  0        —   8,264 114-metric-designs.rst
+tile 114c (work) global route   +11.5  0       +10.0  0        —   8,242 114-metric-designs.rst
 ======== ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
@@ -50,6 +53,8 @@ extraction (trial builds of run 109).
 
 Run 113's row is the release layout at global route, against which its five power attempts were
 judged; the attempts' own figures are in its record.
+Rows 114a to 114c are the two branch-metric designs and their combination with run 113's
+attempts C and E, each at global route.
 
 Runs 109 and 110 name commits (2c6a1a6, 3e0cfab, 67aabb2, 7b9ec7b, a935f3b, 6d9217f, 9c74bf7,
 21bf8c4, 869a30e) of a line of history that was not kept. Their changes landed together as commits
