@@ -416,11 +416,14 @@ record *Tile sizing at both overlaps*). Both lie far above the statement of work
 corrected to the count, about 62,000 cells and 8,600 µm² of scan netlist a tile. With the spine the
 block holds about one million cells after layout.
 
-The outline was fixed at RTL freeze from the scan netlist of the frozen tile, 8,643.4 µm² of cells.
-At 58% starting utilization that needs 14,902 µm² of core. A core 1.15 times as tall as wide, on the
-0.054 µm site and the 0.27 µm row, is 113.886 × 130.950 µm, and 1.08 µm to each die edge gives a
-tile of 116.046 × 133.110 µm (15,446.9 µm²). The top is two tile rows around a 49.95 µm spine with
-2.16 µm to the north and south edges, 320.490 µm tall, and eight tile columns with 3.024 µm to the
-west and east edges, six 6.048 µm channels and one 11.664 µm centre channel, 982.368 µm wide
-(314,839 µm², 3.07 to 1). Both outlines are fixed settings of the layout, so a netlist change moves
-the utilization and not the outline.
+The outline is derived from the scan netlist of the released tile. In release 1.1 that netlist
+holds 7,758.9 µm² of cells, so 58% starting utilization needs 13,377 µm² of core. A core 1.15 times
+as tall as wide, on the 0.054 µm site and the 0.27 µm row, is 107.892 × 124.200 µm, and 1.08 µm to
+each die edge gives a tile of 110.052 × 126.360 µm (13,906.2 µm²). The top is two tile rows around a
+49.95 µm spine with 2.16 µm to the north and south edges, 306.990 µm tall, and eight tile columns
+with 3.024 µm to the west and east edges, six 6.048 µm channels and one 11.664 µm centre channel,
+934.416 µm wide (286,856 µm², 3.04 to 1). Both outlines are fixed settings of the layout, set again
+only when a release changes the tile's netlist. Release 1.0's tile, whose scan netlist held
+8,643.4 µm² of cells, was 116.046 × 133.110 µm, and its top 982.368 × 320.490 µm; the branch
+metrics formed after the decision took the tile's cells down by 15% (run 114), and the outlines
+followed.

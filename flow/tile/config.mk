@@ -25,13 +25,13 @@ export TILE_SDC = $(SDC_FILE)
 export SCAN_ENABLE_FREE = 1
 
 # Floorplan
-# The outline is fixed since RTL freeze. It was derived once, by flow/tile/outline.py, from the scan
-# netlist of the frozen RTL: 8,643.4 um2 of cells at 58% starting utilization gives a core of
-# 113.886 x 130.950 um (height over width 1.15, on the site and row grid) and 1.08 um to the die
-# edge, 116.046 x 133.110 um of die (15,446.9 um2; the specification's Sizing section). A netlist
-# change moves the utilization, not the outline.
-export DIE_AREA = 0 0 116.046 133.110
-export CORE_AREA = 1.080 1.080 114.966 132.030
+# The outline is derived by flow/tile/outline.py from the scan netlist of the released RTL and fixed
+# with it. Release 1.1's scan netlist, 7,758.9 um2 of cells at 58% starting utilization, gives a
+# core of 107.892 x 124.200 um (height over width 1.15, on the site and row grid) and 1.08 um to the
+# die edge, 110.052 x 126.360 um of die (13,906.2 um2; the specification's Sizing section). Release
+# 1.0's netlist took 116.046 x 133.110 um.
+export DIE_AREA = 0 0 110.052 126.360
+export CORE_AREA = 1.080 1.080 108.972 125.280
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4

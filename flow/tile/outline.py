@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Tile outline from the synthesized cell area, as flow settings.
 
-Run once at RTL freeze; flow/tile/config.mk holds its figures as fixed settings.
+Run when a release changes the tile netlist; flow/tile/config.mk holds its figures as fixed settings.
 """
 import argparse
 import json

@@ -32,13 +32,13 @@ export TOP_TILE_HALO = 1.08
 export MACRO_PLACE_HALO = $(TOP_TILE_HALO) $(TOP_TILE_HALO)
 # The core stands back from the die edge so that the spine's M5 and M6 straps stop short of the pins.
 export TOP_CORE_MARGIN = 1.08
-# The outline is fixed since RTL freeze, derived by flow/top/outline.tcl from the fixed tile outline
-# (116.046 x 133.110 um): 2 x 3.024 + 8 x 116.046 + 6 x 6.048 + 11.664 = 982.368 um wide and
-# 2 x 2.16 + 2 x 133.110 + 49.95 = 320.490 um high (314,839 um2), the core 1.08 um inside. The
-# floorplan stops if the tile's LEF differs from the fixed tile outline.
-export TOP_TILE_SIZE = 116.046 133.110
-export DIE_AREA = 0.000 0.000 982.368 320.490
-export CORE_AREA = 1.080 1.080 981.288 319.410
+# The outline follows the tile's, derived by flow/top/outline.tcl from the tile outline
+# (110.052 x 126.360 um): 2 x 3.024 + 8 x 110.052 + 6 x 6.048 + 11.664 = 934.416 um wide and
+# 2 x 2.16 + 2 x 126.360 + 49.95 = 306.990 um high (286,856 um2), the core 1.08 um inside. The
+# floorplan stops if the tile's LEF differs from this tile outline.
+export TOP_TILE_SIZE = 110.052 126.360
+export DIE_AREA = 0.000 0.000 934.416 306.990
+export CORE_AREA = 1.080 1.080 933.336 305.910
 
 # Floorplan
 export FOOTPRINT_TCL = $(TOP_HOME)/flow/top/floorplan.tcl

@@ -1,6 +1,6 @@
-# Die or core of dfse from the tile's size: prints "x0 y0 x1 y1" in um. Run once at RTL freeze;
+# Die or core of dfse from the tile's size: prints "x0 y0 x1 y1" in um. Run when the tile outline changes;
 # flow/top/config.mk holds its figures as fixed settings.
-#   TOP_TILE_SIZE="116.046 133.110" TOP_EDGE_X=... tclsh flow/top/outline.tcl die
+#   TOP_TILE_SIZE="110.052 126.360" TOP_EDGE_X=... tclsh flow/top/outline.tcl die
 lassign $argv area
 lassign $env(TOP_TILE_SIZE) tile_width tile_height
 
