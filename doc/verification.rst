@@ -325,6 +325,16 @@ Not covered
   the RTL as a value of its own (``golden_x: free``), and the synthesized tile proves equal under
   it. The same job on the RTL before the bound gave no answer after 1,405 s (run record
   *Closure fixes and trial builds*).
+* Release 1.1 forms the branch metrics after the decision (design review row 15). Its synthesized
+  tile was compared with release 1.0.1's RTL by the flow's equivalence job
+  (``make tile-equivalence-previous``), and the job gave no answer: it stopped at its budget after
+  1,238 s with 1,560 register inputs unproved, the 960 branch-metric and 600 sample registers of the
+  tile. The old and new next states of the branch metrics agree only while the decision is one-hot,
+  which holds in every reachable state (the path metrics spread by less than half their modulus)
+  but not in every state, and the sample registers now take zero while their clock is gated. The
+  change therefore rests on the benches, which compare every decision with the model, on mutants,
+  and on sign-off's equivalence of the layout with the new RTL; no proof of old against new RTL
+  was reached.
 * The flat timing reads the wires of both levels from OpenROAD's extraction of their final DEFs,
   as sign-off does. The layout tool's own extractor takes no via resistance, and read the top's
   long clock trunk 20 to 30 ps faster at FF than sign-off's.
