@@ -1,5 +1,5 @@
 Run 114: two designs of the branch metrics, and the combination for release 1.1, at global route
-===============================================================================================
+================================================================================================
 
 Release 1.1 is to take at most 413.6 mW at TT on the workload, 10% under release 1.0's 459.6 mW.
 Run 113's breakdown put 44% of the tile in the logic of the add-compare-select cone, which formed
