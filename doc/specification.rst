@@ -364,6 +364,13 @@ should save and what it costs:
    tree 20 ps longer at SS, which the top's trunk balance must follow, and 10 ps of setup at
    global route.
 
+Release 1.1 carries fix 1 in a form that keeps the one-cycle loop: the errors, not the metrics,
+are selected by the decision, reduced ahead of it to the few bits that the four metrics of an error
+share, so only a five-bit step and the saturation stand behind the select (section Engine). With
+the tile's half of fix 2 and the smaller clock tree of fix 3 it took the tile from 26.8 to 23.1 mW
+and the macro from 459.6 to 398.2 mW at sign-off (runs 114 and 115). The spine's west register and
+the smaller hold margin were not needed and were not made.
+
 Each change is judged at global route with ``make tile-power-stage`` on the workload's activity:
 sign-off's activity for a change that keeps the netlist's names, and the stage netlist's own
 gate-level run of the workload for an RTL change (run 113). An RTL change keeps the function bit

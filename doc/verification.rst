@@ -240,7 +240,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic for each level, and needs 26 and
 14 of them caught. The draw stays the same while the RTL text does, so the figures below compare
-the same mutants before and after the pattern and reset runs were added.
+the same mutants before and after the pattern and reset runs were added. Release 1.1 changed the
+RTL text and so drew anew; its survivors are of the kinds listed below.
 
 =================== ================== ================== ====================================
 Level               All modules        Control logic      Runs
@@ -249,6 +250,8 @@ Tile, before        25 of 30           13 of 20 (fails)   tile_workload, tile_co
 Tile, after         29 of 30           15 of 20           and tile_patterns, tile_resets
 Top, before         28 of 30           16 of 20           workload to registers (nine runs)
 Top, after          30 of 30           16 of 20           and registers +axi_stress, patterns
+Tile, release 1.1   29 of 30           15 of 20           all four tile runs
+Top, release 1.1    29 of 30           16 of 20           all eleven top runs
 =================== ================== ================== ====================================
 
 The survivors that the new runs catch, each in one engine only, are:
@@ -289,9 +292,10 @@ and for the h2 register it cannot, since markers closer than the interface allow
 * A tile output armed after its first strobe instead of a round later (top, tile 8). The tile then
   drives stale bits in the slots of words −16 and −15, before word 0, where ``dec_valid`` is low and
   the decision port zeroes them.
-* An engine result register loaded in every cycle (top, tile 7, engine 7). That engine's first
-  sample and kept symbols lie in the same word, so the output register takes its result on the edge
-  after it is loaded, and later loads are never sampled.
+* An engine result register loaded in every cycle (top, tile 7, engine 7, and in release 1.1's draw
+  tile 5, engine 8). Each of these engines has its first sample and its kept symbols in the same
+  word (word 2 of the round), so the output register takes its result on the edge after it is
+  loaded, and later loads are never sampled.
 
 Not covered
 -----------
