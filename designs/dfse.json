@@ -63,6 +63,7 @@
       "+case=commit",
       "+case=core_reset",
       "+case=axi_reset",
+      "+case=reset_edges",
       "+case=valid_gaps",
       "+case=full_swing",
       "+case=extremes",

@@ -437,8 +437,8 @@ class ConfigurationSlave:
                 continue
             if release is not None and request.start >= release + 2:
                 continue
-            if request.start < reset.assert_edge + 2:
-                raise ValueError(f"request at edge {request.start} meets AXI reset at edge {reset.assert_edge}")
+            if request.start < reset.assert_edge:
+                raise ValueError(f"request at edge {request.start} is in flight at AXI reset edge {reset.assert_edge}")
             if release is None:
                 return None
             sampled = max(sampled, release + AXI_FIRST_SAMPLE)

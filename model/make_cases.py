@@ -474,6 +474,48 @@ def case_axi_reset(geo):
     return run, result, f"AXI reset at edge {axi_reset}, released at {axi_release}, core reset at {core_reset}"
 
 
+
+def case_reset_edges(geo):
+    """STATUS at the first edges of core resets that start in a busy period, and requests raised at the
+    first edge of an AXI reset."""
+    release = 42
+    run = TopRun("reset_edges", geo, 700, seed=1111, core_release=release)
+    rng = random.Random(11110)
+    first, second = random_set(rng), random_set(rng)
+    run.channel(release + 8, run.edges, REALISTIC_CHANNEL, 2.0)
+
+    # Core resets ten and eleven cycles after an accepted commit, each read at its first axi_clk edge
+    # after edge a + 3
+    run.stage(first, at=8)
+    even_commit = run.commit(edge=100)
+    even_reset = 110
+    run.hold_core_reset(even_reset, 10)
+    even_status = run.read("STATUS", at=even_reset, note="edge a + 4 of a core reset in a busy period")
+    run.stage(second, at=150)
+    odd_commit = run.commit(edge=200)
+    odd_reset = 211
+    run.hold_core_reset(odd_reset, 10)
+    odd_status = run.read("STATUS", at=odd_reset + 1, note="edge a + 5 of a core reset in a busy period")
+
+    # Requests raised right after the edge at which the AXI reset is first sampled, held through it
+    axi_reset = 300
+    axi_release = axi_reset + 8
+    run.hold_axi_reset(axi_reset, axi_release - axi_reset)
+    held_write = run.write("H2", 0x5A, at=axi_reset, note="raised at the first AXI reset edge")
+    held_read = run.read("ID", at=axi_reset, note="raised at the first AXI reset edge")
+    run.read_all(at=axi_release + 16, names=["H2", "ALPHA", "STATUS"])
+
+    result = model.simulate_top(run.stimulus())
+    assert even_commit.response == model.OKAY and odd_commit.response == model.OKAY
+    assert even_status.handshake == even_reset + 4 and even_status.read_data == 0b10
+    assert odd_status.handshake == odd_reset + 5 and odd_status.read_data == 0b10
+    assert held_write.handshake == axi_release + 6 and held_read.handshake == axi_release + 6
+    assert held_write.response == model.OKAY and held_read.read_data == model.ID_VALUE
+    after = [request for request in run.requests if request.start == axi_release + 16]
+    assert after[0].address == model.ADDRESS["H2"] and after[0].read_data == 0x5A
+    return run, result, f"core resets at edges {even_reset} and {odd_reset} in busy periods, AXI reset at " \
+        f"edge {axi_reset} with requests raised after it"
+
 GAPS = [(60, 1), (5, 2), (1, 1), (30, 3), (10, 5), (2, 17), (40, 48), (70, 64), (50, 1), (1, 1), (1, 4),
         (100, 100), (20, 7), (3, 3), (90, 33), (25, 2)]
 
@@ -728,6 +770,7 @@ TOP_CASES = {
     "commit": case_commit,
     "core_reset": case_core_reset,
     "axi_reset": case_axi_reset,
+    "reset_edges": case_reset_edges,
     "valid_gaps": case_valid_gaps,
     "full_swing": case_full_swing,
     "extremes": case_extremes,

@@ -373,6 +373,17 @@ def test_handshake_after_axi_reset():
     assert [data for _, _, data in outcome] == [0, 0, 0, 0, 5, 0]
 
 
+def test_request_raised_after_the_first_axi_reset_edge_waits_for_the_release():
+    # Raised right after the edge at which the reset is first sampled: sampled high at the next edge,
+    # while the reset acts, and answered only after the release
+    requests = [model.AxiRequest(64, model.WRITE, model.ADDRESS["H2"], 0x5A), read(64, "ID"), read(100, "H2")]
+    outcome = slave_run(requests, axi_low=((0, 8), (64, 80)))
+    assert [handshake for handshake, _, _ in outcome] == [86, 86, 104]
+    assert [data for _, _, data in outcome] == [0, model.ID_VALUE, 0x5A]
+    with pytest.raises(ValueError):
+        slave_run([read(62, "ID")], axi_low=((0, 8), (64, 80)))
+
+
 def test_register_access_rules():
     requests = [
         model.AxiRequest(20, model.WRITE, model.ADDRESS["ALPHA"], 0xFFFFFF12),
