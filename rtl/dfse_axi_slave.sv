@@ -2,7 +2,8 @@
 //
 // Each channel raises its ready for one cycle after its valid signals are sampled with no response
 // pending, so the handshake completes at the following edge. The registers act at that edge, and the
-// response is registered with it and held until the master takes it.
+// response is registered with it and held until the master takes it. The readies are low while the
+// synchronized reset is high, so that no handshake completes on the bus that the slave drops.
 
 module dfse_axi_slave (
   input  logic        clk,
@@ -59,7 +60,7 @@ module dfse_axi_slave (
     end
   end
 
-  // A handshake at the reset edge is dropped with everything else
+  // The handshake on the bus, which the ready output gates with the reset in the same way
   assign write = write_ready_q & s_axi_awvalid & s_axi_wvalid & ~reset;
   assign write_address = s_axi_awaddr;
   assign write_data = s_axi_wdata;
@@ -121,11 +122,11 @@ module dfse_axi_slave (
     end
   end
 
-  assign s_axi_awready = write_ready_q;
-  assign s_axi_wready = write_ready_q;
+  assign s_axi_awready = write_ready_q & ~reset;
+  assign s_axi_wready = write_ready_q & ~reset;
   assign s_axi_bvalid = bvalid_q;
   assign s_axi_bresp = bresp_q;
-  assign s_axi_arready = read_ready_q;
+  assign s_axi_arready = read_ready_q & ~reset;
   assign s_axi_rvalid = rvalid_q;
   assign s_axi_rresp = rresp_q;
   assign s_axi_rdata = rdata_q;

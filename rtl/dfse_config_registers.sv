@@ -3,7 +3,8 @@
 // A commit copies the staged set into the committed copy and raises the commit flag for one axi_clk
 // cycle, which the coefficient path turns into a marker. A busy counter then refuses commits for 32
 // axi_clk cycles (64 clk cycles). Only a core reset clears it, never an AXI reset, and commits are
-// also refused while the core is in reset.
+// also refused while the core is in reset. STATUS reads COMMIT_BUSY as 0 while the core is in reset,
+// from the first axi_clk edge that sees the reset, before the counter is cleared.
 
 module dfse_config_registers (
   input  logic        clk,
@@ -102,7 +103,7 @@ module dfse_config_registers (
     case (read_address)
       ID_ADDRESS: read_data = ID_VALUE;
       CONTROL_ADDRESS: read_data = '0;
-      STATUS_ADDRESS: read_data = {30'd0, core_in_reset, busy};
+      STATUS_ADDRESS: read_data = {30'd0, core_in_reset, busy & ~core_in_reset};
       STAGED_ADDRESS + 12'h000: read_data = {24'd0, staged_q[0]};
       STAGED_ADDRESS + 12'h004: read_data = {24'd0, staged_q[1]};
       STAGED_ADDRESS + 12'h008: read_data = {24'd0, staged_q[2]};
