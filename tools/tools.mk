@@ -87,7 +87,7 @@ endef
 
 # Top level
 # The top's tree builder finishes only the leaves below the scripted trunk, whose nets the trunk
-# script adds to these flags; the leaves' own skew is bounded as in the tile.
+# script adds to these flags; the leaves' own skew is bounded at 20 ps, tighter than the tile's 30.
 TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 20 -apply_ndr none
 # Buffers at the routed top's inputs, routed in place (top_eco.tcl)
 TOP_ECO = $(abspath tools/top_eco.tcl)
