@@ -69,12 +69,14 @@ Core reset
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. Let edge ``a`` be the first edge at which it
 is sampled low.
 
-* From edge ``a + 5`` until edge ``8 + L`` after the release, ``dec_valid`` and ``dec_data`` sample
-  as zero.
+* Until edge ``a + 4`` the decisions of the earlier stream still come out as section Stream timing
+  gives. From edge ``a + 5`` until edge ``8 + L`` after the release, ``dec_valid`` and ``dec_data``
+  sample as zero.
 * Everything in the pipeline is lost, and after the release the stream starts again at word 0 with
   zero history before it, as after power-up.
-* When the core leaves reset, the active coefficient set is loaded from the committed copy, and every
-  window of the new stream uses it until the next accepted commit.
+* When the core leaves reset, the active coefficient set is loaded from the committed copy as it
+  stands after edge 6 of the release, and every window of the new stream uses it until the next
+  accepted commit.
 * The AXI slave keeps working, and its registers keep their values.
 
 AXI4-Lite slave
@@ -89,9 +91,12 @@ channels are independent.
   edge. ``s_axi_bvalid`` rises in the following cycle and stays high, with ``s_axi_bresp``, until
   ``s_axi_bready`` is sampled high.
 * Read: when ``s_axi_arvalid`` is sampled high and no read response is pending, ``s_axi_arready``
-  rises for one cycle and the handshake completes at the next edge. ``s_axi_rdata`` holds the
-  register's value as it was just before that edge, and ``s_axi_rvalid`` stays high until
-  ``s_axi_rready`` is sampled high.
+  rises for one cycle and the handshake completes at the next edge. ``s_axi_rvalid`` rises in the
+  following cycle and stays high, with ``s_axi_rdata`` and ``s_axi_rresp``, until ``s_axi_rready``
+  is sampled high. ``s_axi_rdata`` holds the register's value as it was just before the handshake
+  edge.
+* A response still counts as pending at the edge at which ``s_axi_bready`` (``s_axi_rready``) takes
+  it, so a request sampled there gets its ready one cycle later.
 * A write is refused with SLVERR, and changes nothing, when its address is not a writable register,
   when ``awaddr[1:0]`` is not zero, or when ``s_axi_wstrb`` is not 1111.
 * A read of an address that is not a register, or with ``araddr[1:0]`` not zero, returns zero data
@@ -131,7 +136,8 @@ A commit is a write of 1 to COMMIT. Let its handshake complete at ``clk`` edge `
 clocks).
 
 * It is refused with SLVERR, and changes nothing, when an earlier commit was accepted at an edge
-  ``E0`` with ``E − E0 < 64`` and no core reset came between them.
+  ``E0`` with ``E − E0 < 64`` and its busy period has not ended. A core reset ends at its edge
+  ``a + 4`` the busy period of every commit accepted up to its edge ``a + 3``.
 * It is refused with SLVERR when ``E`` lies at or after edge ``a + 4`` of a core reset and before
   edge 8 of its release. At edges ``a + 1`` to ``a + 3`` it may be accepted or refused, and BRESP
   says which. An accepted one then takes effect through the load at the release.
@@ -159,7 +165,7 @@ Staging write after an accepted commit    changes only the staging register; the
                                           value goes into use at the next commit
 Commit while an earlier one is busy       SLVERR, nothing changes
 Commit during a core reset                SLVERR (see section Commit)
-Core reset during a busy period           busy ends with the core reset
+Core reset during a busy period           busy ends at edge ``a + 4`` (section Commit)
 AXI reset during a busy period            busy goes on; an AXI reset never shortens it
 ========================================= ============================================
 
@@ -169,10 +175,14 @@ AXI reset
 ---------
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles. Let ``b`` be the first ``axi_clk``
-edge at which it is sampled low. From edge ``b + 2`` the slave drives every ready and valid output
-low, drops any pending response, and the staging registers and the committed copy return to their
-defaults. The active set in the core and the data path are untouched, and the stream goes on
-undisturbed.
+edge at which it is sampled low. No ready samples high from edge ``b + 2``, so no request is
+accepted as the reset acts. A response still valid at ``b + 2`` is taken there if its ready is high
+and is dropped otherwise, and from ``b + 3`` every ready and valid output samples low. A request
+sampled at edge ``b`` or earlier may still complete at ``b`` or ``b + 1``, and its response is
+dropped unless it is taken by ``b + 2``, so a master that is not reset with the slave must have no
+transfer outstanding when it asserts ``axi_rst_n``. At edge ``b + 2`` the staging registers and
+the committed copy return to their defaults. The active set in the core and the data path are untouched, and the
+stream goes on undisturbed.
 
 After the release, count ``axi_clk`` edges from the first at which ``axi_rst_n`` is sampled high
 (edge 0). The slave samples its request channels from edge 2 on. A request whose valid signals are

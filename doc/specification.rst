@@ -193,7 +193,8 @@ Tile
 ----
 
 A tile holds its input register, ten engines, two coefficient banks, the output assembly and its
-output register. Every tile input is registered at its pin, and every output comes from a register.
+output register. Every tile input is registered at its pin, the sample pins after an AND gate with
+the input register's enable, and every output comes from a register.
 
 * The input register (600 bits) is clock-gated to the ``Q + 2`` words that the tile reads.
 * ``coef_data`` and ``coef_load`` have a register of their own that is never gated, because a

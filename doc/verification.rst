@@ -32,6 +32,9 @@ core_reset             a core reset in mid-traffic, with AXI accesses going on, 
                        first cycle after it, and a commit during the reset
 axi_reset              an AXI reset in mid-traffic while the stream goes on, and a request raised
                        before the slave leaves reset
+reset_edges            STATUS read at the first ``axi_clk`` edge after ``a + 3`` of core resets that
+                       start 10 and 11 cycles after an accepted commit, and a write and a read
+                       raised right after edge ``b`` of an AXI reset and held through it
 valid_gaps             gaps in ``smp_valid`` of several lengths, both edges of every gap judged
 full_swing             full-swing 1+D symbols (α = 4.0) with zero noise, where every decision is right
 extremes               saturated samples and extreme coefficients, where the error must not wrap
@@ -304,9 +307,11 @@ Not covered
   simulator.
 * Back-pressure lasts one cycle at most, and the write address and data are never more than one
   cycle apart, because a case's handshake edges leave no more room.
-* No write completes its handshake at the edge at which an AXI reset takes effect, so whether it
-  acts is not judged. The interface description leaves this edge open.
-* The read data may come at any edge within the timeout, because the interface does not fix it.
+* No request is raised before edge ``b`` of an AXI reset unless its response is taken by then, so
+  a transfer in flight as the reset acts (completing at ``b`` or ``b + 1``, its response dropped
+  unless taken by ``b + 2``) is not judged.
+* The bench takes the read response at any edge within the timeout and does not judge that
+  ``s_axi_rvalid`` rises in the cycle after the handshake.
 * Outputs at edges ``a + 1`` to ``a + 4`` of a core reset are only checked for the zero rule and
   for unknown values.
 * The scan ports are held inactive. Scan is covered by the shift simulation.

@@ -16,8 +16,9 @@ name = "shift"
 sdc = ["constraints/dfse_tile_shift.sdc"]
 
 # Port budgets of the tile
-# Every input is registered at its pin and every output leaves from a register, so the tile takes
-# 40% of the period on each side and the spine the rest.
+# Every input is registered at its pin (the sample pins after an AND gate with the input register's
+# enable) and every output leaves from a register, so the tile takes 40% of the period on each side
+# and the spine the rest.
 [[timing.port]]
 name = "*"
 modes = ["func"]

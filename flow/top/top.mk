@@ -35,8 +35,9 @@ top-tile-views:
 	mkdir -p $(TILE_VIEWS)
 	cp -p $(addprefix $(TILE_HANDOFF)/,$(TILE_VIEW_FILES)) $(TILE_VIEWS)/
 
-# SLVT stays out of the top's layout. The spine is bound by its wires, and with SLVT barred the setup
-# repair after placement reached +51.9 ps at SS with 6% SLVT, against +65.5 ps with 24%.
+# The top's layout adds no SLVT cell: the spine keeps only those that synthesis chose. The spine is
+# bound by its wires, and with SLVT barred the setup repair after placement reached +51.9 ps at SS
+# with 6% SLVT, against +65.5 ps with 24%.
 # Buffers and delay cells are LVT alone. The sample inputs get five or six hold buffers each, and an
 # RVT buffer's delay at SS is 1.86 to 1.94 times its delay at FF against 1.70 to 1.77 in LVT (BUFx2,
 # BUFx4, HB1xp67, HB2xp67), so RVT hold chains left the sample inputs 4 ps short of setup at SS with
