@@ -1,4 +1,4 @@
-# Hand-off views of the routed tile at one corner: Liberty, SPEF, and at SS the LEF and netlist
+# Hand-off views of the routed tile at one corner: Liberty, and at SS the LEF and netlist
 
 set corner $::env(TILE_CORNER)
 foreach library $::env(TILE_LIBS_$corner) { read_liberty $library }
@@ -13,11 +13,10 @@ set ::env(SCAN_ENABLE_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] rc.tcl]
 set views $::env(TILE_VIEWS_DIR)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/dfse_tile_$corner.spef
-read_spef $views/dfse_tile_$corner.spef
+# The wires are OpenROAD's extraction of the final DEF, with the platform's via resistances, which
+# sign-off, the final reports and the hand-off's SPEF read too. One extraction serves every corner.
+read_spef $::env(TILE_SPEF)
 
 write_timing_model -library_name dfse_tile_$corner $views/dfse_tile_$corner.lib
 if {$corner eq "SS"} {

@@ -227,13 +227,15 @@ tile-final: $(TILE_BUILD)/final.done
 
 # Hand-off views
 # Each corner's Liberty is written in a session with that corner alone, since a session with several
-# gives every view the slow corner's clock-to-output. The RC rules are the same at every corner.
+# gives every view the slow corner's clock-to-output. Every corner reads the final reports' OpenROAD
+# extraction, whose RC rules are the same at every corner.
 TILE_HANDOFF_VIEWS := $(TILE_BUILD)/views
 
 $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.done flow/scripts/write_views.tcl
 	mkdir -p $(TILE_HANDOFF_VIEWS)
 	for corner in SS TT FF; do \
 	    export TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner \
+	        TILE_SPEF=$(TILE_OPENROAD_SPEF) \
 	        TILE_VIEWS_DIR=$(TILE_HANDOFF_VIEWS) TILE_LIBS_SS='$(ASAP7_SLOW_LIBS)' TILE_LIBS_TT='$(ASAP7_TYPICAL_LIBS)' \
 	        TILE_LIBS_FF='$(ASAP7_FAST_LIBS)' PLATFORM_DIR=$(ASAP7_DIR); \
 	    $(call layout_script,flow/scripts/write_views.tcl,$(TILE_HANDOFF_VIEWS)/views_$${corner}.log); \

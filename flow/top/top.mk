@@ -16,7 +16,7 @@ TOP_THREADS ?= 6
 TILE_HANDOFF ?= $(PROJECT_ROOT)/build/tile/views
 TILE_VIEWS ?= $(TOP_BUILD)/tile_views
 TILE_VIEW_FILES = dfse_tile.lef dfse_tile.gds dfse_tile.v dfse_tile_SS.lib dfse_tile_TT.lib dfse_tile_FF.lib \
-    dfse_tile_SS.spef dfse_tile_FF.spef dfse_tile_openroad.spef
+    dfse_tile_openroad.spef
 TILE_LEF ?= $(TILE_VIEWS)/dfse_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/dfse_tile_SS.lib
 TILE_LIB_FF ?= $(TILE_VIEWS)/dfse_tile_FF.lib
@@ -211,13 +211,15 @@ top-final: $(TOP_BUILD)/final.done
 
 # Hand-off views
 # Each corner's Liberty is written in a session with that corner alone, since a session with several
-# gives every view the slow corner's clock-to-output. The SDC is read without its port driver.
+# gives every view the slow corner's clock-to-output. The SDC is read without its port driver, and
+# every corner reads the final reports' OpenROAD extraction.
 TOP_VIEWS := $(TOP_BUILD)/views
 
 $(TOP_BUILD)/views.done: $(TOP_BUILD)/final.done flow/top/write_views.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
 	    export TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_CORNER=$$corner TOP_VIEWS_DIR=$(TOP_VIEWS) \
+	        TOP_SPEF=$(TOP_OPENROAD_SPEF) \
 	        TOP_LIBS_SS='$(TOP_LIBS_SS)' TOP_LIBS_TT='$(ASAP7_TYPICAL_LIBS) $(TILE_VIEWS)/dfse_tile_TT.lib' \
 	        TOP_LIBS_FF='$(TOP_LIBS_FF)' PLATFORM_DIR=$(ASAP7_DIR); \
 	    $(call layout_script,flow/top/write_views.tcl,$(TOP_VIEWS)/views_$${corner}.log); \
