@@ -25,19 +25,20 @@ set hold [slacks $::env(TOP_HOLD_LIST)]
 set setup [slacks $::env(TOP_SETUP_LIST)]
 if {[dict size $hold] == 0 || [dict size $setup] == 0} { utl::error FLW 996 "eco: empty slack lists" }
 
-# The register that an input reaches through buffers alone, or ""
-proc register_behind {net} {
+# Every register that an input reaches through buffers alone: smp_valid reaches twenty through a
+# buffer tree, and each of them may miss hold
+proc registers_behind {net} {
+    set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
         if {[regexp {^(BUF|HB)} $master]} {
-            set found [register_behind [[$inst findITerm Y] getNet]]
-            if {$found ne ""} { return $found }
+            lappend found {*}[registers_behind [[$inst findITerm Y] getNet]]
         }
     }
-    return ""
+    return $found
 }
 
 follow_edits
@@ -59,10 +60,11 @@ foreach port [$block getBTerms] {
     set room [dict get $setup $name]
     if {$buffered && $short && $room <= 30} {
         if {[dict get $hold $name] < $::env(TOP_ECO_SWAP_BELOW) && $room > 16} {
-            set register [register_behind $net]
-            if {$register ne "" && [[$register getMaster] getName] ne $::env(TOP_ECO_REGISTER)} {
-                replace_cell [$register getName] $::env(TOP_ECO_REGISTER)
-                lappend swapped $name
+            foreach register [registers_behind $net] {
+                if {[[$register getMaster] getName] ne $::env(TOP_ECO_REGISTER)} {
+                    replace_cell [$register getName] $::env(TOP_ECO_REGISTER)
+                    lappend swapped [$register getName]
+                }
             }
         }
         continue
