@@ -1,18 +1,18 @@
 name,figure,value
 dfse,bench_latency_cycles,39
 dfse,bench_symbols_per_cycle,100
-dfse,cell_area_um2,2996.51
+dfse,cell_area_um2,2994.48
 dfse,core_area_um2,46566.2
 dfse,die_area_um2,286856
 dfse,excepted_endpoints,0
 dfse,exceptions,2
-dfse,hold_slack_ns,0.008106
+dfse,hold_slack_ns,0.002181
 dfse,period_ns,0.941176
-dfse,power_mw,398.158
-dfse,setup_slack_ns,0.019916
-dfse,synth_cells,5346
+dfse,power_mw,398.278
+dfse,setup_slack_ns,0.008729
+dfse,synth_cells,5353
 dfse,timed_endpoints,29027
-dfse,wire_length_um,1.39619e+06
+dfse,wire_length_um,1.40122e+06
 dfse_tile,cell_area_um2,8224.62
 dfse_tile,core_area_um2,13400.2
 dfse_tile,die_area_um2,13906.2
