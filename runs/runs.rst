@@ -45,6 +45,8 @@ tile 114b (work)  global route   +13.9  0       +10.1  0        —   8,264 114-
 tile 114c (work)  global route   +11.5  0       +10.0  0        —   8,242 114-metric-designs.rst
 tile 115  ba52a00 sign-off PASS  +26.4† 0       +7.8†  0        0   8,225 115-release-1.1.rst
 top 115   ba52a00 sign-off PASS  +19.9† 0       +8.1†  0        0   2,997 115-release-1.1.rst
+tile 116  4fbbae5 sign-off PASS  +26.4† 0       +7.8†  0        0   8,225 116-release-1.1.1.rst
+top 116   4fbbae5 sign-off PASS  +8.7†  0       +2.2†  0        0   2,994 116-release-1.1.1.rst
 ========= ======= ============== ====== ======= ====== ======== === ===== =============================
 
 Figures marked † are sign-off's own (slack check, extracted, one corner a session), and the others
