@@ -181,8 +181,8 @@ and is dropped otherwise, and from ``b + 3`` every ready and valid output sample
 sampled at edge ``b`` or earlier may still complete at ``b`` or ``b + 1``, and its response is
 dropped unless it is taken by ``b + 2``, so a master that is not reset with the slave must have no
 transfer outstanding when it asserts ``axi_rst_n``. At edge ``b + 2`` the staging registers and
-the committed copy return to their defaults. The active set in the core and the data path are untouched, and the
-stream goes on undisturbed.
+the committed copy return to their defaults. The active set in the core and the data path are
+untouched, and the stream goes on undisturbed.
 
 After the release, count ``axi_clk`` edges from the first at which ``axi_rst_n`` is sampled high
 (edge 0). The slave samples its request channels from edge 2 on. A request whose valid signals are

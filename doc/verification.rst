@@ -244,7 +244,8 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 in control logic for each level, and needs 26 and
 14 of them caught. The draw stays the same while the RTL text does, so the figures below compare
 the same mutants before and after the pattern and reset runs were added. Release 1.1 changed the
-RTL text and so drew anew; its survivors are of the kinds listed below.
+RTL text and so drew anew, and release 1.1.1 changed the spine's; their survivors are of the kinds
+listed below.
 
 =================== ================== ================== ====================================
 Level               All modules        Control logic      Runs
@@ -255,6 +256,7 @@ Top, before         28 of 30           16 of 20           workload to registers 
 Top, after          30 of 30           16 of 20           and registers +axi_stress, patterns
 Tile, release 1.1   29 of 30           15 of 20           all four tile runs
 Top, release 1.1    29 of 30           16 of 20           all eleven top runs
+Top, release 1.1.1  29 of 30           17 of 20           all twelve top runs
 =================== ================== ================== ====================================
 
 The survivors that the new runs catch, each in one engine only, are:
