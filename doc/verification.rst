@@ -274,8 +274,8 @@ final-state compare of states 3 and 2 stuck       top          patterns
 start cycle selects a second branch metric        top          patterns
 ================================================= ============ ===================================
 
-With the new runs the top's eleven runs take 24 s together in sign-off's bench check and the tile's
-four runs 0.5 s, against the limit of 40 s.
+The top's twelve runs take 12 s together in sign-off's bench check and the tile's four runs 0.2 s
+(run 116), against the limit of 40 s.
 
 The mutants that still survive change no output for any input that the interface description
 allows, as far as we can see. Sign-off's proof, which starts from any input, did not settle them,
