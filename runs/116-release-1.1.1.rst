@@ -10,6 +10,18 @@ and layout are those of 1.1, and its final DEF came out byte for byte as run 115
 anew on the same outline and grid (final DEF c910839b…, the same in the working tree's build and
 in the release build).
 
+How the build was prepared
+--------------------------
+
+The layouts were first built in the working tree. The first top build, from the tree that became
+commit 9221da3, ended with -1.8 ps of hold at FF in the flow's final reports (row top 116a of the
+runs table; see The new top layout, below). After the ECO fix the top passed sign-off's size, placement, routing, slack,
+bench, constrained, exceptions and clocks checks, and its power, IR and levels checks beside a
+whole passing tile run, all with ``--record``, which put the new top's figures into
+``runs/signoff.csv`` (4fbbae5), since a release compares with them within 2%. Its mutants,
+coverage, design and lock checks passed in a run of their own (29 of 30 and 17 of 20). The tile's
+whole sign-off passed unchanged.
+
 AXI slave defects
 -----------------
 

@@ -45,6 +45,7 @@ tile 114b (work)  global route   +13.9  0       +10.1  0        —   8,264 114-
 tile 114c (work)  global route   +11.5  0       +10.0  0        —   8,242 114-metric-designs.rst
 tile 115  ba52a00 sign-off PASS  +26.4† 0       +7.8†  0        0   8,225 115-release-1.1.rst
 top 115   ba52a00 sign-off PASS  +19.9† 0       +8.1†  0        0   2,997 115-release-1.1.rst
+top 116a  (work)  final report   +8.3   0       −1.8   0        23  —     116-release-1.1.1.rst
 tile 116  4fbbae5 sign-off PASS  +26.4† 0       +7.8†  0        0   8,225 116-release-1.1.1.rst
 top 116   4fbbae5 sign-off PASS  +8.7†  0       +2.2†  0        0   2,994 116-release-1.1.1.rst
 ========= ======= ============== ====== ======= ====== ======== === ===== =============================
@@ -59,6 +60,9 @@ Run 113's row is the release layout at global route, against which its five powe
 judged; the attempts' own figures are in its record.
 Rows 114a to 114c are the two branch-metric designs and their combination with run 113's
 attempts C and E, each at global route.
+Row top 116a is the first top build of release 1.1.1's RTL, before the input ECO swapped every
+register behind ``smp_valid``; its figures are the flow's final reports on OpenROAD's extraction,
+and its DRC count is the router's reports against the tile abstract's obstruction (run 116).
 
 Runs 109 and 110 name commits (2c6a1a6, 3e0cfab, 67aabb2, 7b9ec7b, a935f3b, 6d9217f, 9c74bf7,
 21bf8c4, 869a30e) of a line of history that was not kept. Their changes landed together as commits
